@@ -208,3 +208,130 @@ commit 47cf77b, where all twelve runs pass.
      - Only histogram updates queue. Event counts wait in pending counters per
        line, which drain when the SRAM is free.
      - impulse, stats (pass)
+
+Review of the recovery plan
+===========================
+
+The recovery plan of release 1.1 (specification, section 11) was reviewed in
+the same way, by two reviewers who got only the requirements, the
+specification with the plan, and the interface document. One worked timing
+and control cases, the other state, memories and budgets. Rows R3-1 to R3-12
+are their findings, and the fix column says where a case already held in the
+RTL and only the documents were short. Bench results are from the sign-off
+bench check on the RTL of the plan's first part, where all twelve runs pass.
+A row marked open is not yet covered.
+
+.. list-table:: Review findings of the recovery plan
+   :header-rows: 1
+   :widths: 7 35 9 33 16
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R3-1
+     - If the test of RC-5 took its zero-term bit from the term that the
+       lanes already hold for the next line, the last tap group of a pass
+       before a line with a zero term would keep its old coefficients. If it
+       applied to the sweep, slot 0 would keep coefficients from before a
+       core reset.
+     - high
+     - None needed in the RTL: the test uses the step-term registers of the
+       update that produced the word, and the sweep's writes bypass it. The
+       plan now says both.
+     - workload, core_reset (pass)
+   * - R3-2
+     - A four-cycle build of the update term that read ``STEP`` or the kept
+       residual live would mix an old and a new value when ``STEP`` is
+       written after *D*, or when a sample accepted at *D* replaces the kept
+       residual.
+     - medium
+     - None needed in the RTL: the scheduler copies ``STEP`` at *D* and the
+       kept residual after ``D + 2`` and builds the term from the copies.
+       Section 3.1 now gives these edges. The locked bench sweeps no ``STEP``
+       write across *D*.
+     - decision, checkpoint (pass); no run sweeps ``STEP`` writes (open)
+   * - R3-3
+     - The outcome of a ``CKPT_INTERVAL`` clear or an event at the edge at
+       which a checkpoint pass ends was not specified, and the gated rewrite
+       of the slot state could have given a third outcome.
+     - medium
+     - Section 4.2 now states the outcome of release 1.0: the write is
+       applied first, and an event sees *V* and *L* from before the pass's
+       end. The rewritten guard is proved equal to release 1.0's at its
+       ports.
+     - checkpoint (pass); guard equivalence proof
+   * - R3-4
+     - The deeper Brent-Kung trees could make the guard's impulse stage and
+       other single-cycle paths miss 100 MHz.
+     - medium
+     - Confirmed by the trial placement: the guard's threshold product ends
+       at -0.83 ns and three more groups miss by up to 0.51 ns. The paths are
+       restructured before RTL freeze.
+     - open
+   * - R3-5
+     - A square formed from a 15-bit magnitude is wrong for a residual of
+       -32768.
+     - medium
+     - None needed in the RTL: the square is formed from the low 15 bits and
+       the sign (``e * e = L * L + s * 2^30 - s * L * 2^16``), which is exact
+       for every residual. Checked over all 65,536 residuals. The plan's
+       wording was corrected.
+     - exhaustive check of the squarer; guard equivalence proof
+   * - R3-6
+     - If ``res_impulse``, the stage valid bits or the event pulses sat
+       behind a gate enabled only by their cause, they would stay high after
+       one residual or event.
+     - medium
+     - None needed in the RTL: the valid bits and ``res_impulse`` stay on the
+       ungated clock, and the event pulses are clocked one cycle after their
+       causes, so they return to zero. Section 11 now records the change of
+       ``res_data`` and ``res_line`` between residuals.
+     - every run (pass)
+   * - R3-7
+     - A core reset between ``t + 3`` and ``t + 4`` clears a residual, while
+       the interface said that every accepted sample gives exactly one.
+     - low
+     - Interface section 6.1 now makes the exception for a core reset. This
+       held in release 1.0 too.
+     - core_reset (pass)
+   * - R3-8
+     - The projected placed count left less than the 5% growth that section
+       8.1 allows for repair, and the clock gates added by the plan were not
+       counted in the projection.
+     - medium
+     - The trial was taken through the clock tree (49,136 cells with 295
+       gates). With the antenna and ECO growth of release 1.0 it comes to
+       about 50,100, so the two reserve steps are taken into the plan as its
+       second part.
+     - open
+   * - R3-9
+     - The interval counts can move into the reference memory after all: a
+       stale flag per line, set by a ``CKPT_INTERVAL`` write, makes the next
+       read return 0.
+     - low
+     - Taken as the first step of the plan's second part.
+     - open
+   * - R3-10
+     - The per-flip-flop power figures do not add up to the sign-off split of
+       release 1.0, so the savings built on them are high.
+     - medium
+     - The plan now gives the sign-off split, calls the figures upper bounds,
+       and judges the power target only by the sign-off power check of the
+       routed design. RC-5 lowers the port's memory enable with its write
+       enable, which the Liberty's power states need.
+     - open
+   * - R3-11
+     - "Every gated register keeps its asynchronous reset" would give
+       ``xrdata`` a reset and tear a word that the fabric is taking.
+     - low
+     - Reworded: every gated register keeps its reset of release 1.0, and
+       ``xrdata`` and the request copy have none.
+     - fabric_reset, core_reset (pass)
+   * - R3-12
+     - The plan's cell column did not close with its tables, and it cited the
+       regions in the wrong section.
+     - low
+     - Corrected.
+     - ---

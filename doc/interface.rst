@@ -276,14 +276,17 @@ Received samples and residuals
 Acceptance and latency
 ----------------------
 
-A received sample accepted at edge *t* gives exactly one residual. ``res_valid``
-is high for one cycle and is sampled high at edge ``t + 4`` with ``res_line``,
-``res_data`` and ``res_impulse``. No other residual is present at that edge.
-The latency is 4 cycles for every sample, at every frame phase.
+A received sample accepted at edge *t* gives exactly one residual, unless
+``rst_n`` falls before edge ``t + 4``, which clears the residual in flight.
+``res_valid`` is high for one cycle and is sampled high at edge ``t + 4`` with
+``res_line``, ``res_data`` and ``res_impulse``. No other residual is present at
+that edge. While ``res_valid`` is low, ``res_impulse`` is low and ``res_data``
+and ``res_line`` hold the last residual (0 after a core reset). The latency is
+4 cycles for every sample, at every frame phase.
 
 ``rx_ready`` is low during reset and the sweep. Afterwards it is high, and
 falls only while the statistics update queue is nearly full. A sample that has
-been accepted is never lost. Rate contract: two received samples of one line
+been accepted is never lost, other than by a core reset. Rate contract: two received samples of one line
 are at least 250 cycles apart, and a sample of line *l* is offered only after
 the first reference sample of line *l* (below).
 

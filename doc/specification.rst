@@ -102,9 +102,12 @@ The last write of a pass is at edge ``D + 26``. The lane sums leave through
 two chains to the sum unit, which stores the line's estimate by edge
 ``D + 40``.
 
-Each coefficient is read once and written once per pass, and the same word is
-not read again until the line's next pass, so the two ports of a bank never
-meet on one address.
+Each coefficient is read once and written at most once per pass, and the same
+word is not read again until the line's next pass, so the two ports of a bank
+never meet on one address. A write into the slot that was read, with a step
+term of zero, would store the word that is already there, so the bank's write
+enable stays low for it. The write still counts as blocked if its line's
+burst flag blocks it (section 4.2).
 
 Filter and adaptation
 =====================
@@ -127,6 +130,12 @@ The update term of a pass of line *l* is ``delta = (STEP[l] * e) >>> 8``, where
 residuals are kept per line, by the parity of their number, because the
 residual of ``m - 1`` often arrives before the decision point of pass *m*. This is
 the sign-regressor rule with a fixed delay of two samples.
+
+The term is formed from a copy of ``STEP[l]`` taken at *D* and a copy of the
+kept residual taken after ``D + 2``, one 4-bit digit of the residual a cycle
+over the next four cycles, and reaches the lanes before the first update of
+the pass at ``D + 10``. A ``STEP`` write after *D* therefore cannot mix into
+the term of the pass at *D*.
 
 Adapting passes
 ---------------
@@ -194,6 +203,12 @@ is not clean leaves *L* unchanged and sets ``V = min(V, 2)``, because it may
 have overwritten part of the oldest checkpoint. A restore pass that is not
 clean leaves the rollback pending, so the next pass that is not frozen is a
 restore pass again.
+
+The end of a pass is applied at one edge after ``D + 26``. A write of
+``CKPT_INTERVAL`` whose clear of *V* falls at that edge is applied first, so
+a clean checkpoint pass then leaves ``V = 1``. An event at that edge sees *V*
+and *L* as they were before the pass's end, so it marks a rollback only if
+``V >= 1`` before the end.
 
 Impulse guard
 =============
@@ -390,9 +405,13 @@ The block has two clocks, which are asynchronous to each other.
      - 25 MHz (40 ns)
      - ``ec_ahb`` only
 
-The per-line register groups (held estimates, guard state, steps) are
-clock-gated through ``ec_clock_gate``, one gate for each line and group, which
-is enabled in the cycles that update the group. The wrapper is
+Registers that load in few cycles are clock-gated through ``ec_clock_gate``,
+which is enabled in the cycles that load them. These are the per-line groups
+(held estimates, sample numbers, arming phases, guard state, interval counts,
+steps, scales, alignments, pass numbers and history positions), the data
+stages of the residual path, the lanes' partial sums and sum chains, the
+scheduler's and reference unit's phase-loaded groups, the statistics unit's
+pending counters and queue entries, and the control registers. The wrapper is
 ``sg13g2_slgcp_1`` on IHP and ``sky130_fd_sc_hd__sdlclkp_1`` on sky130. The IHP
 platform lists ``sg13g2_slgcp_1`` as do-not-use, so the flow removes it from
 that list. ``scan_en`` drives the test enable of every gate, so that the gated
@@ -1264,3 +1283,397 @@ reset, the sky130 netlist under the same testbench, the equivalence of the
 sky130 and IHP netlists outside the wrappers, and the targets that the command
 does not measure: utilization, keep-outs, pin sides, macro orientation,
 chains, routing layers, the macro clock offset and the cell count by class.
+
+Area and power recovery
+=======================
+
+Release 1.0 holds the function at 63,368 placed cells and 118.9 mW at the
+workload (run r10). Release 1.1 keeps the function, the ports and their
+timing, the clocks, the latency and throughput bounds and the ten SRAM macros
+as they are, and changes how the design holds its state and builds its
+arithmetic and its global nets. The one change seen at the ports is that
+``res_data`` and ``res_line`` hold the last residual while ``res_valid`` is
+low (interface, section 6.1), where release 1.0 showed the path's data of
+every cycle.
+
+Release 1.0 by unit
+-------------------
+
+The table below gives the synthesized cells, flip-flops and standard-cell
+area of release 1.0 by unit, from a synthesis of its RTL with the flow of
+release 1.0. Cells include the 3,254 ABC buffers and the 128 clock gates. The
+area leaves the buffers out, as the outline does.
+
+.. list-table:: Synthesis of release 1.0 by unit
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Unit
+     - Cells
+     - Flip-flops
+     - Clock gates
+     - Area (um2)
+   * - Lanes (8)
+     - 21,188
+     - 2,008
+     - 0
+     - 260,912
+   * - Guard
+     - 14,946
+     - 2,577
+     - 48
+     - 226,465
+   * - Sum unit
+     - 5,789
+     - 1,388
+     - 32
+     - 106,655
+   * - Scheduler
+     - 4,045
+     - 497
+     - 0
+     - 55,601
+   * - Statistics
+     - 3,563
+     - 534
+     - 0
+     - 49,117
+   * - Reference
+     - 2,949
+     - 517
+     - 0
+     - 44,042
+   * - Registers
+     - 2,330
+     - 607
+     - 48
+     - 43,768
+   * - Fabric, pass-through, reset and top
+     - 479
+     - 262
+     - 0
+     - 15,098
+   * - Total
+     - 55,289
+     - 8,390
+     - 128
+     - 801,659
+
+The placed design of release 1.0 adds 11,333 cells to the synthesized cells
+that remain after the ABC buffers are removed. The kit's Liberty sets a
+default maximum fanout of 8, so every net with more loads is buffered. The
+core reset and the scan enable alone reach about 8,400 flip-flops each and
+took 1,310 and 1,219 buffers. Shared write data of per-line banks, line
+decodes and gated clocks are buffered the same way. Each flip-flop therefore
+brings, besides its own cell and its share of a read multiplexer, about a
+third of a buffer.
+
+Plan
+----
+
+The recovery works on the three things that the counts point at: the
+per-line state that is clocked every cycle and held by a multiplexer, the
+arithmetic that is built more than once or wider than it needs to be, and the
+two global nets. Every change keeps the function, and every change to a unit
+is exact at the unit's ports except where the table says otherwise. The
+savings below are measured by synthesis of the whole design with each change
+alone, and the power effects are estimated from the per-instance power of the
+sign-off power check of release 1.0 (typical corner, run ``workload``): an
+ungated flip-flop that holds its value draws about 4.3 uW, a gated one 0.2 uW
+or less, and the clock tree about 2.4 uW for each sink that is always clocked.
+The same check splits the 118.9 mW into 65.3 mW in the macros, 26.4 mW in the
+flip-flops, 16.4 mW in the clock tree and 10.7 mW in the logic, so the
+per-flip-flop figures are upper bounds, and the power target is judged only
+by the sign-off power check of the routed design.
+
+.. list-table:: Recovery plan
+   :header-rows: 1
+   :widths: 8 40 16 16 20
+
+   * - Item
+     - Change
+     - Cells
+     - Power (mW)
+     - Exact at the unit's ports
+   * - RC-1
+     - Carry trees of every adder built as Brent-Kung trees instead of the
+       platform's Kogge-Stone map (synthesis setting)
+     - -4,961
+     - about -0.5
+     - yes
+   * - RC-2
+     - Core reset distributed by a buffer tree of up to 8 loads a buffer,
+       built after placement with the scan-enable tree
+       (``flow/fanout_trees.tcl``), instead of the repair's buffers
+     - about -150 placed
+     - none
+     - yes
+   * - RC-3
+     - Guard: line reads written as one-hot selects; the ratio product in
+       radix-4 digits with a fifth row for bit 7; the square from the low 15
+       bits and the sign, which is exact for -32768; the histogram bin from
+       the square; interval counts in gated banks per line with one
+       shared incrementer; line state, event pulses, snapshots and the
+       residual data behind clock gates
+     - -4,423
+     - about -2
+     - yes, but the residual data stages hold between residuals
+   * - RC-4
+     - Lanes: the coefficient update subtracts by an inverted step and a
+       carry-in instead of a negation; product rows carry their sign bit
+       inverted with one correction constant; the partial sum and the sum
+       chain behind clock gates
+     - -1,010
+     - -3.3 with RC-6 and RC-7
+     - yes
+   * - RC-5
+     - Lanes: a pass write that cannot change its word (zero step term, slot
+       written equal to the slot read three edges earlier) leaves the bank's
+       port B enable and write enable low. The test uses the step-term
+       registers of the update that produced the word, and sweep writes are
+       never suppressed
+     - +14 over 8 lanes
+     - -5 in steady traffic, -15 over the workload run
+     - the macro's write enable only; the stored words are the same
+   * - RC-6
+     - Scheduler: one shared pass-number incrementer; the update term
+       ``STEP * e`` built over four cycles from 4-bit digits instead of a
+       17 x 16 multiplier; per-line and per-phase register groups gated
+     - -1,875
+     - with RC-4
+     - yes
+   * - RC-7
+     - Reference: one shared position update; the tap broadcast as a
+       four-stage shifter; history position, pass context, window and write
+       data gated
+     - -1,033
+     - with RC-4
+     - yes in every reachable state
+   * - RC-8
+     - Sum unit: sample numbers in gated banks with one incrementer, arming
+       phases gated per line, the estimate total gated by its valid bit, the
+       derived valid of the second entry; residual data stages load only with
+       a sample, and ``res_data`` and ``res_line`` hold between residuals
+     - -647
+     - about -2
+     - yes, except ``res_data`` and ``res_line`` while ``res_valid`` is low
+   * - RC-9
+     - Statistics: pending counters gated by kind, queue entries gated
+       each, the read capture only after a read, the issue registers gated
+     - -295
+     - -2.1
+     - yes
+   * - RC-10
+     - Registers: control registers, the request copy and ``xrdata`` gated
+     - -450
+     - -0.7
+     - yes
+   * - RC-11
+     - Clock tree sink clusters of up to 100 um instead of 60 um, since the
+       tree of release 1.0 carries one buffer for every 4.3 sinks where the
+       fanout limit asks for one in 8
+     - about -500 placed
+     - about -1
+     - yes
+
+The cells of RC-3 to RC-10 are the change of each unit between a synthesis
+with RC-1 alone and the trial synthesis of the whole plan. The table below
+gives the trial synthesis by unit beside release 1.0.
+
+.. list-table:: Trial synthesis of the plan by unit
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Unit
+     - Cells, 1.0
+     - Cells, trial
+     - Flip-flops, trial
+     - Area, trial (um2)
+   * - Lanes (8)
+     - 21,188
+     - 16,242
+     - 2,040
+     - 229,199
+   * - Guard
+     - 14,946
+     - 10,044
+     - 2,582
+     - 191,538
+   * - Sum unit
+     - 5,789
+     - 4,911
+     - 1,372
+     - 100,455
+   * - Scheduler
+     - 4,045
+     - 2,073
+     - 483
+     - 38,150
+   * - Statistics
+     - 3,563
+     - 3,070
+     - 535
+     - 47,214
+   * - Reference
+     - 2,949
+     - 1,910
+     - 517
+     - 36,672
+   * - Registers
+     - 2,330
+     - 1,880
+     - 607
+     - 40,761
+   * - Fabric, pass-through, reset and top
+     - 479
+     - 479
+     - 262
+     - 15,098
+   * - Total
+     - 55,289
+     - 40,609
+     - 8,398
+     - 699,086
+
+A placement of the trial netlist, with RC-2 and RC-11 and its 295 clock
+gates, holds 45,962 cells, and 49,136 after the clock tree and hold repair.
+Release 1.0 gained 274 antenna diodes after routing and 428 hold cells and
+304 repair buffers in its ECO stage, so the plan as it stands comes to about
+50,100 placed cells, just over the target. The two steps held in reserve in
+the table of macro candidates below are therefore taken into the plan as its
+second part, with their own review. The same placement misses the placement target of section
+9.7: the guard's threshold product ends at -0.83 ns and three other groups
+(guard impulse decision, lane update, sum unit subtract) between -0.51 and
+-0.13 ns, because the Brent-Kung trees are deeper. Those paths are
+restructured before RTL freeze.
+
+Gated registers change what a flip-flop holds only in cycles in which 1.0
+held it by a multiplexer, or, for the data stages of the residual path, in
+cycles in which no valid bit qualifies it. Every clock gate is an
+``ec_clock_gate`` with ``scan_en`` on its test enable, so every register
+shifts in mode ``shift``, and every gated register keeps its asynchronous
+reset of release 1.0, so a core reset clears it whatever its gate does.
+``xrdata`` and the request copy keep having no reset, as section 7.3
+requires.
+
+State kept out of the macros
+----------------------------
+
+The first part of the plan moves no state into the macros. Each candidate
+was held against the free port cycles and the read latency of the memories,
+as below.
+
+.. list-table:: Macro candidates
+   :header-rows: 1
+   :widths: 30 70
+
+   * - State
+     - Reason it stays in registers
+   * - Residual power, counts, kept residuals, estimate entries, sample
+       numbers, ``SCALE`` and ``ALIGN``
+     - They are read, or for the kept residuals written, for a received
+       sample, which can be accepted at any
+       edge, up to one a cycle, and needed one edge later (section 9,
+       residual path of 4 cycles). A read at the accepting edge would need
+       its address before that edge, and no memory has a port free at an
+       arbitrary edge: the banks read and write in every cycle of a pass,
+       the reference memory is busy in up to 13 of the 16 cycles of a slot,
+       and the statistics memory has no spare word (words 23 to 31 of a line
+       belong to software, interface section 9.3).
+   * - Interval counts
+     - They are read at the decision point and advanced at ``D + 5``, so they
+       could sit in word 12 of the reference memory beside the values below.
+       A write of ``CKPT_INTERVAL`` would then set a stale flag for each line
+       instead of clearing every count at one edge. This is the first step
+       of the plan's second part, at an estimated 400 to 500 cells.
+   * - Valid checkpoints *V*, live slot *L*, freeze and rollback state
+     - Events read *V* at any edge, and all sixteen burst flags can rise at
+       one edge, which would need sixteen reads in one cycle.
+   * - ``STEP``, pass numbers and history positions
+     - They are read and written at fixed offsets from the line's own
+       decision point, so words 12 to 15 of the reference memory could hold
+       them in the free cycles of a slot. They total 512 bits, and the
+       change makes a bus access to ``STEP`` wait for a free memory cycle.
+       It is the second step of the plan's second part, below.
+
+Second part of the plan
+-----------------------
+
+The second part keeps ``STEP[l]``, the pass number of line *l* and its
+history write position in word 12 of line *l* of the reference memory, the
+line word. Words 13 to 15 stay unused. A pass of the reference unit uses at
+most 13 of the 16 cycles of its slot (11 or 12 reads and one write), and its
+operations 7, 10 and 13 are never used, so the memory edges at slot cycles 3,
+6 and 9 are free at every alignment. With *D* the decision point of line *l*
+at slot cycle 8, the line word is used as below.
+
+.. list-table:: Line word of line *l*
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Edge
+     - Action
+   * - ``D - 5``
+     - Read of the line word, captured beside the macro at ``D - 4``
+   * - ``D - 2``
+     - A waiting bus access to ``STEP`` of another line (masked write of bits
+       15:0, or read), and the parity of the pass number to the guard
+   * - *D*
+     - Pass number and ``STEP`` of the pass taken from the captured word, a
+       bus write of ``STEP[l]`` merged into it
+   * - ``D + 1``
+     - Write-back of the line word with the advanced number and position,
+       if the pass runs or a bus write was merged
+   * - ``D + 2``
+     - History position of the pass taken from the captured word
+
+A bus access to ``STEP`` therefore waits for up to 20 core cycles, and a pass
+uses the ``STEP`` that release 1.0 would use for every edge at which the core
+takes the write. The sweep writes zero into the line word, which equals the
+reset values it replaces. A prototype saves 1,006 synthesized cells, 457
+flip-flops and 45 clock gates and adds about 0.4 mW of memory power. The
+interval counts can follow with a stale flag per line (table above). The
+second part is reviewed before it is taken into the RTL.
+
+Latch arrays would halve the area of the per-line banks, but a latch counts
+as one cell like a flip-flop, and latches would leave the scan chains and the
+equivalence proofs of section 10, so they are not used.
+
+Targets
+-------
+
+The targets of release 1.1 stand beside the figures of release 1.0 below.
+Every other target of the specification holds unchanged.
+
+.. list-table:: Targets of release 1.1
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Target
+     - Release 1.0 (run r10)
+     - Release 1.1
+   * - Placed cells
+     - 63,368
+     - at most 50,000
+   * - Power at the workload, sign-off power check
+     - 118.9 mW
+     - at most 110 mW
+   * - Synthesized cells
+     - 55,289
+     - reported by unit
+   * - Outline
+     - 1.6:1, 51.98%, die 6.025 mm2
+     - 1.6:1 and 52% from the new synthesized area
+   * - Static drop at the strap crossings
+     - 0.047% VDD, 0.040% VSS
+     - within the block's 1%
+
+Outline of release 1.1
+----------------------
+
+The outline is derived again at RTL freeze by the rule of section 8.2 from
+the synthesized area of the frozen RTL. The bank rows fit while ``W`` is at
+least 2,821.96 um, that is while ``A_cells`` is at least 0.302 mm2, and the
+trial synthesis of the plan gives about 0.70 mm2, so the rows, their
+channels and the regions of section 8.4 keep their design and only the spare
+width at the row ends shrinks.

@@ -45,6 +45,10 @@ export ABC_AREA           = 1
 export REMOVE_ABC_BUFFERS = 1
 export ABC_CLOCK_PERIOD_IN_PS = 10000
 
+# Carry chains as Brent-Kung trees. The platform's Kogge-Stone map costs
+# 4,900 more cells over the design's adders, and no adder needs its depth.
+export SYNTH_OPERATIONS_ARGS = -top $(DESIGN_NAME)
+
 export SDC_FILE   = $(PROJECT_DIR)/constraints/func.sdc
 export GALAH_SDC  = $(SDC_FILE)
 
@@ -56,7 +60,7 @@ override export DONT_USE_CELLS = sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2
 # ------------------------------------------------------------------------------
 
 # Synthesized standard-cell area without ABC buffers, from the first synthesis
-export CELL_AREA_UM2  = 800000
+export CELL_AREA_UM2  = 700000
 export MACRO_AREA_UM2 = 2286239
 export CORE_UTIL      = 0.52
 export CORE_ASPECT    = 1.6
@@ -109,19 +113,22 @@ export PLACE_PINS_ARGS  = -min_distance 1 -min_distance_in_tracks
 export PRE_IO_PLACEMENT_TCL          = $(FLOW_DIR)/pins.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/ties.tcl
 export POST_GLOBAL_PLACE_TCL         = $(FLOW_DIR)/scan_stitch.tcl
-export PRE_RESIZE_TCL                = $(FLOW_DIR)/scan_enable.tcl
+export PRE_RESIZE_TCL                = $(FLOW_DIR)/fanout_trees.tcl
 
 export SCAN_CHAINS_CORE         = 7
-export SCAN_ENABLE_MAX_LOADS    = 8
-export SCAN_ENABLE_LEAF_BUFFER  = sg13g2_buf_4
-export SCAN_ENABLE_TRUNK_BUFFER = sg13g2_buf_8
+
+# Scan enable and core reset trees, 8,400 loads each, at the kit's default
+# fanout limit
+export FANOUT_TREE_MAX_LOADS    = 8
+export FANOUT_TREE_LEAF_BUFFER  = sg13g2_buf_4
+export FANOUT_TREE_TRUNK_BUFFER = sg13g2_buf_8
 
 # ------------------------------------------------------------------------------
 # Clock tree and repair
 # ------------------------------------------------------------------------------
 
 export CTS_CLUSTER_SIZE     = 8
-export CTS_CLUSTER_DIAMETER = 60
+export CTS_CLUSTER_DIAMETER = 100
 export CTS_BUF_DISTANCE     = 300
 export CTS_SINK_BUFFER      = sg13g2_buf_8
 

@@ -96,11 +96,17 @@ module ec_guard (
   // Per-line state
   // ------------------------------------------------------------------------------
 
+  logic        state_change;
+  logic        state_clk;
+  logic        event_cause;
+  logic        event_cause_q;
+  logic        event_clk;
   logic [15:0] frozen;
   logic [15:0] rollback;
   logic [1:0]  live       [16];
   logic [1:0]  checkpoints[16];
   logic [15:0] count      [16];
+  logic [15:0] restarted;
   logic [15:0] dirty;
   logic [15:0] fresh;
   logic [30:0] power      [16];
@@ -121,10 +127,29 @@ module ec_guard (
   logic [7:0]  ratio;
   logic [30:0] power_t1;
   logic [3:0]  line_t1;
-  logic [31:0] threshold;
+  logic [30:0] threshold;
   logic        warm_ok;
   logic [38:0] ratio_product;
+  logic [30:0] select_threshold_power;
+  logic [7:0]  select_threshold_warm;
 
+  // Array reads are written as one-hot selects, which map to fewer cells than
+  // the indexed form.
+  always_comb begin
+    select_threshold_power = '0;
+    select_threshold_warm  = '0;
+    for (int l = 0; l < 16; l++) begin
+      if (in_line == 4'(l)) begin
+        select_threshold_power = select_threshold_power | power[l];
+      end
+      if (line_t1 == 4'(l)) begin
+        select_threshold_warm = select_threshold_warm | warm[l];
+      end
+    end
+  end
+
+  // The square never reaches 2^31, so a threshold saturated at 2^31 - 1
+  // decides as the full product does.
   assign ratio_product = power_t1 * ratio;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -136,17 +161,61 @@ module ec_guard (
       warm_ok   <= 1'b0;
     end else begin
       ratio     <= thr_ratio;
-      power_t1  <= power[in_line];
+      power_t1  <= select_threshold_power;
       line_t1   <= in_line;
-      threshold <= (ratio_product[38:32] != 7'd0) ? 32'hFFFF_FFFF : ratio_product[31:0];
-      warm_ok   <= (warm[line_t1] >= warmup);
+      threshold <= (ratio_product[38:31] != 8'd0) ? 31'h7FFF_FFFF : ratio_product[30:0];
+      warm_ok   <= (select_threshold_warm >= warmup);
     end
   end
 
-  logic [31:0] square;
+  // With L the low 15 bits and s the sign, e * e = L * L + s * 2^30 - s * L * 2^16.
+  // The square is below 2^31, so it is summed modulo 2^31, where the last
+  // term is the inverted product row plus 2^16. Products of L count once,
+  // doubled by their position.
+  logic [14:0] residual_low;
+  logic [14:0] sign_row;
+  logic [30:0] square_row [16];
+  logic [30:0] square;
 
-  assign square  = $signed(mid_residual) * $signed(mid_residual);
-  assign impulse = !mid_align_error && warm_ok && (square > thr_floor) && (square > threshold);
+  assign residual_low = mid_residual[14:0];
+  assign sign_row     = ~(residual_low & {15{mid_residual[15]}});
+
+  always_comb begin
+    for (int i = 0; i < 15; i++) begin
+      square_row[i] = 31'(residual_low[i]) << (2 * i);
+      for (int j = i + 1; j < 15; j++) begin
+        square_row[i][i+j+1] = residual_low[i] && residual_low[j];
+      end
+    end
+    square_row[0][16] = 1'b1;
+    square_row[0][30] = mid_residual[15];
+    square_row[15]    = {sign_row, 16'd0};
+  end
+
+  always_comb begin
+    square = '0;
+    for (int i = 0; i < 16; i++) begin
+      square = square + square_row[i];
+    end
+  end
+
+  assign impulse = !mid_align_error && warm_ok && ({1'b0, square} > thr_floor) && (square > threshold);
+
+  // Histogram bin min(15, bitlen(|e|)). The square of a residual of bitlen b
+  // has its top bit at 2b-2 or 2b-1, so the top nonzero bit pair gives b.
+  logic [3:0] bin;
+
+  always_comb begin
+    bin = 4'd0;
+    for (int b = 0; b < 15; b++) begin
+      if (square[2*b] || square[2*b+1]) begin
+        bin = 4'(b + 1);
+      end
+    end
+    if (square[30]) begin
+      bin = 4'd15;
+    end
+  end
 
   // Counts of the line are selected and stepped at t+3 beside the square, so
   // the update at t+4 holds one wide add. No other residual of the line can
@@ -158,19 +227,30 @@ module ec_guard (
   logic [7:0]  warm_step;
   logic [15:0] length_step;
 
-  assign select_quiet  = quiet[mid_line];
-  assign select_warm   = warm[mid_line];
-  assign select_length = length[mid_line];
+  always_comb begin
+    select_quiet  = '0;
+    select_warm   = '0;
+    select_length = '0;
+    for (int l = 0; l < 16; l++) begin
+      if (mid_line == 4'(l)) begin
+        select_quiet  = select_quiet | quiet[l];
+        select_warm   = select_warm | warm[l];
+        select_length = select_length | length[l];
+      end
+    end
+  end
+
   assign quiet_step    = (select_quiet == 8'hFF) ? select_quiet : select_quiet + 8'd1;
   assign warm_step     = (select_warm == 8'hFF) ? select_warm : select_warm + 8'd1;
   assign length_step   = (select_length == 16'hFFFF) ? select_length : select_length + 16'd1;
 
   logic        res_valid;
   logic [3:0]  res_line;
+  logic        res_impulse;
+  logic [3:0]  res_bin;
   logic [15:0] res_value;
   logic [7:0]  res_number;
   logic        res_align_error;
-  logic        res_impulse;
   logic [30:0] res_square;
   logic [7:0]  res_quiet;
   logic [7:0]  res_warm;
@@ -182,12 +262,33 @@ module ec_guard (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      res_valid        <= 1'b0;
-      res_line         <= '0;
+      res_valid   <= 1'b0;
+      res_line    <= '0;
+      res_impulse <= 1'b0;
+      res_bin     <= '0;
+    end else begin
+      res_valid   <= mid_valid;
+      res_line    <= mid_line;
+      res_impulse <= mid_valid && impulse;
+      res_bin     <= bin;
+    end
+  end
+
+  // Residual data, loaded only with a residual
+  logic residual_clk;
+
+  ec_clock_gate residual_gate (
+    .clk         (clk),
+    .enable      (mid_valid),
+    .test_enable (scan_en),
+    .gated_clk   (residual_clk)
+  );
+
+  always_ff @(posedge residual_clk or negedge rst_n) begin
+    if (!rst_n) begin
       res_value        <= '0;
       res_number       <= '0;
       res_align_error  <= 1'b0;
-      res_impulse      <= 1'b0;
       res_square       <= '0;
       res_quiet        <= '0;
       res_warm         <= '0;
@@ -197,13 +298,10 @@ module ec_guard (
       res_length_done  <= 1'b0;
       res_restart_done <= 1'b0;
     end else begin
-      res_valid        <= mid_valid;
-      res_line         <= mid_line;
       res_value        <= mid_residual;
       res_number       <= mid_number;
       res_align_error  <= mid_align_error;
-      res_impulse      <= mid_valid && impulse;
-      res_square       <= square[30:0];
+      res_square       <= square;
       res_quiet        <= quiet_step;
       res_warm         <= warm_step;
       res_length       <= length_step;
@@ -235,11 +333,22 @@ module ec_guard (
   logic [15:0] length_next;
   logic [30:0] power_next;
 
-  assign cur_frozen = frozen[res_line];
-  assign cur_rise   = rise[res_line];
-  assign cur_flag   = flag[res_line];
-  assign cur_fresh  = fresh[res_line];
-  assign cur_power  = power[res_line];
+  always_comb begin
+    cur_frozen = 1'b0;
+    cur_rise   = 1'b0;
+    cur_flag   = 1'b0;
+    cur_fresh  = 1'b0;
+    cur_power  = '0;
+    for (int l = 0; l < 16; l++) begin
+      if (res_line == 4'(l)) begin
+        cur_frozen = cur_frozen | frozen[l];
+        cur_rise   = cur_rise | rise[l];
+        cur_flag   = cur_flag | flag[l];
+        cur_fresh  = cur_fresh | fresh[l];
+        cur_power  = cur_power | power[l];
+      end
+    end
+  end
 
   // A burst event at the residual's own edge is applied first.
   assign frozen_0     = cur_frozen || cur_rise;
@@ -364,9 +473,19 @@ module ec_guard (
   logic        end_applied_checkpoint;
   logic        end_applied_restore;
   logic        end_blocked;
+  logic        end_dirty;
   logic        clean;
 
-  assign clean = !end_blocked && !dirty[end_applied_line];
+  always_comb begin
+    end_dirty = 1'b0;
+    for (int l = 0; l < 16; l++) begin
+      if (end_applied_line == 4'(l)) begin
+        end_dirty = end_dirty | dirty[l];
+      end
+    end
+  end
+
+  assign clean = !end_blocked && !end_dirty;
 
   always_comb begin
     for (int l = 0; l < 16; l++) begin
@@ -380,7 +499,7 @@ module ec_guard (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge state_clk or negedge rst_n) begin
     if (!rst_n) begin
       frozen   <= '0;
       rollback <= '0;
@@ -445,13 +564,18 @@ module ec_guard (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       ckpt_write_q <= 1'b0;
+    end else begin
+      ckpt_write_q <= ckpt_write;
+    end
+  end
+
+  always_ff @(posedge state_clk or negedge rst_n) begin
+    if (!rst_n) begin
       for (int l = 0; l < 16; l++) begin
         live[l]        <= '0;
         checkpoints[l] <= '0;
-        count[l]       <= '0;
       end
     end else begin
-      ckpt_write_q <= ckpt_write;
       for (int l = 0; l < 16; l++) begin
         if (pass_end[l] && end_applied_checkpoint && clean) begin
           live[l]        <= live[l] + 2'd1;
@@ -462,19 +586,60 @@ module ec_guard (
         end else if (ckpt_write) begin
           checkpoints[l] <= 2'd0;
         end
-        if (rec_applied && rec_applied_line == 4'(l)) begin
-          if (rec_applied_checkpoint) begin
-            count[l] <= '0;
-          end else if (rec_applied_adapt) begin
-            count[l] <= ckpt_write_q ? 16'd1 : count[l] + 16'd1;
-          end else if (ckpt_write_q) begin
-            count[l] <= '0;
-          end
-        end else if (ckpt_write_q) begin
-          count[l] <= '0;
-        end
       end
     end
+  end
+
+  // Interval counts of every line, stepped by one shared incrementer. A
+  // restarted count reads as zero, so a checkpoint pass or a CKPT_INTERVAL
+  // write clears a line by its flag alone.
+  logic [15:0] step_count;
+  logic        step_restarted;
+  logic [15:0] count_step;
+
+  always_comb begin
+    step_count     = '0;
+    step_restarted = 1'b0;
+    for (int l = 0; l < 16; l++) begin
+      if (rec_applied_line == 4'(l)) begin
+        step_count     = step_count | count[l];
+        step_restarted = step_restarted | restarted[l];
+      end
+    end
+  end
+
+  assign count_step = ((step_restarted || ckpt_write_q) ? 16'd0 : step_count) + 16'd1;
+
+  for (genvar l = 0; l < 16; l++) begin : g_count
+    logic record;
+    logic load;
+    logic count_clk;
+
+    assign record = rec_applied && (rec_applied_line == 4'(l));
+    assign load   = (record && (rec_applied_adapt || rec_applied_checkpoint)) || ckpt_write_q;
+
+    ec_clock_gate count_gate (
+      .clk         (clk),
+      .enable      (load),
+      .test_enable (scan_en),
+      .gated_clk   (count_clk)
+    );
+
+    logic [15:0] line_count;
+    logic        line_restarted;
+
+    always_ff @(posedge count_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        line_count     <= '0;
+        line_restarted <= 1'b0;
+      end else begin
+        line_count     <= count_step;
+        line_restarted <= !(record && rec_applied_adapt && !rec_applied_checkpoint);
+      end
+    end
+
+    assign count[l]     = line_count;
+    assign restarted[l] = line_restarted;
   end
 
   // Events of a line from its decision point D on make its pass unclean.
@@ -499,7 +664,6 @@ module ec_guard (
       notice_3        <= 1'b0;
       notice_line_3   <= '0;
       notice_parity_3 <= 1'b0;
-      dirty           <= '0;
     end else begin
       notice_1        <= notice_valid;
       notice_line_1   <= notice_line;
@@ -510,6 +674,13 @@ module ec_guard (
       notice_3        <= notice_2;
       notice_line_3   <= notice_line_2;
       notice_parity_3 <= notice_parity_2;
+    end
+  end
+
+  always_ff @(posedge state_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      dirty <= '0;
+    end else begin
       for (int l = 0; l < 16; l++) begin
         if (notice_2 && notice_line_2 == 4'(l)) begin
           dirty[l] <= event_now[l];
@@ -521,71 +692,170 @@ module ec_guard (
   end
 
   // ------------------------------------------------------------------------------
+  // Clock gates of the line state and event pulses
+  // ------------------------------------------------------------------------------
+
+  // The line state changes only with a residual, a pass end, a burst event, a
+  // CKPT_INTERVAL write or a notice. The event pulses are clocked once more
+  // after their causes, so that they return to zero.
+  assign event_cause  = res_valid || end_applied || (rise != 16'd0);
+  assign state_change = event_cause || ckpt_write || notice_2;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      event_cause_q <= 1'b0;
+    end else begin
+      event_cause_q <= event_cause;
+    end
+  end
+
+  ec_clock_gate state_gate (
+    .clk         (clk),
+    .enable      (state_change),
+    .test_enable (scan_en),
+    .gated_clk   (state_clk)
+  );
+
+  ec_clock_gate event_gate (
+    .clk         (clk),
+    .enable      (event_cause || event_cause_q),
+    .test_enable (scan_en),
+    .gated_clk   (event_clk)
+  );
+
+  // ------------------------------------------------------------------------------
   // Snapshot at the decision point
   // ------------------------------------------------------------------------------
 
   // Freeze and slot state are taken at D. The kept residual of the pass's
   // parity is taken at D+2, when every residual accepted up to D-1 has reached
   // the east stages with its number and alignment result. One of that line
-  // and parity accepted from D-7 on makes the pass filter only.
-  logic       recent_valid  [5];
-  logic [3:0] recent_line   [5];
-  logic       recent_parity [5];
+  // and parity accepted from D-7 on makes the pass filter only. The two east
+  // stages before the notice are held, and each notice stage checks the
+  // residual beside it.
+  logic       held_valid  [2];
+  logic [3:0] held_line   [2];
+  logic       held_parity [2];
+  logic       seen_0;
+  logic       seen_1;
+  logic       seen_2;
+  logic       seen_3;
   logic       recent;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      for (int i = 0; i < 5; i++) begin
-        recent_valid[i]  <= 1'b0;
-        recent_line[i]   <= '0;
-        recent_parity[i] <= 1'b0;
+      for (int i = 0; i < 2; i++) begin
+        held_valid[i]  <= 1'b0;
+        held_line[i]   <= '0;
+        held_parity[i] <= 1'b0;
       end
+      seen_1 <= 1'b0;
+      seen_2 <= 1'b0;
+      seen_3 <= 1'b0;
     end else begin
-      recent_valid[0]  <= res_valid && !res_align_error;
-      recent_line[0]   <= res_line;
-      recent_parity[0] <= res_number[0];
-      for (int i = 1; i < 5; i++) begin
-        recent_valid[i]  <= recent_valid[i-1];
-        recent_line[i]   <= recent_line[i-1];
-        recent_parity[i] <= recent_parity[i-1];
-      end
+      held_valid[0]  <= res_valid && !res_align_error;
+      held_line[0]   <= res_line;
+      held_parity[0] <= res_number[0];
+      held_valid[1]  <= held_valid[0];
+      held_line[1]   <= held_line[0];
+      held_parity[1] <= held_parity[0];
+      seen_1         <= seen_0;
+      seen_2         <= seen_1 || (res_valid && !res_align_error && res_line == notice_line_1 && res_number[0] == notice_parity_1);
+      seen_3         <= seen_2 || (res_valid && !res_align_error && res_line == notice_line_2 && res_number[0] == notice_parity_2);
     end
   end
 
   always_comb begin
-    recent = (mid_valid && !mid_align_error && mid_line == notice_line_3 && mid_number[0] == notice_parity_3) ||
-             (res_valid && !res_align_error && res_line == notice_line_3 && res_number[0] == notice_parity_3);
-    for (int i = 0; i < 5; i++) begin
-      if (recent_valid[i] && recent_line[i] == notice_line_3 && recent_parity[i] == notice_parity_3) begin
-        recent = 1'b1;
+    seen_0 = res_valid && !res_align_error && res_line == notice_line && res_number[0] == notice_parity;
+    for (int i = 0; i < 2; i++) begin
+      if (held_valid[i] && held_line[i] == notice_line && held_parity[i] == notice_parity) begin
+        seen_0 = 1'b1;
       end
     end
   end
 
+  assign recent = seen_3 ||
+                  (res_valid && !res_align_error && res_line == notice_line_3 && res_number[0] == notice_parity_3) ||
+                  (mid_valid && !mid_align_error && mid_line == notice_line_3 && mid_number[0] == notice_parity_3);
+
+  logic        notice_frozen;
+  logic        notice_rollback;
+  logic [1:0]  notice_live;
+  logic [15:0] notice_count;
+  logic        notice_restarted;
+  logic [15:0] notice_residual;
+  logic [6:0]  notice_number;
+  logic        notice_usable;
+
+  always_comb begin
+    notice_frozen    = 1'b0;
+    notice_rollback  = 1'b0;
+    notice_live      = '0;
+    notice_count     = '0;
+    notice_restarted = 1'b0;
+    notice_residual  = '0;
+    notice_number    = '0;
+    notice_usable    = 1'b0;
+    for (int l = 0; l < 16; l++) begin
+      if (notice_line_1 == 4'(l)) begin
+        notice_frozen    = notice_frozen | frozen_next[l];
+        notice_rollback  = notice_rollback | rollback_next[l];
+        notice_live      = notice_live | live[l];
+        notice_count     = notice_count | count[l];
+        notice_restarted = notice_restarted | restarted[l];
+      end
+      for (int p = 0; p < 2; p++) begin
+        if (notice_line_3 == 4'(l) && notice_parity_3 == 1'(p)) begin
+          notice_residual = notice_residual | kept_residual[l][p];
+          notice_number   = notice_number | kept_number[l][p];
+          notice_usable   = notice_usable | kept_usable[l][p];
+        end
+      end
+    end
+  end
+
+  // Snapshots, loaded only at their notice
+  logic decision_clk;
+  logic kept_clk;
+
+  ec_clock_gate decision_gate (
+    .clk         (clk),
+    .enable      (notice_1),
+    .test_enable (scan_en),
+    .gated_clk   (decision_clk)
+  );
+
+  ec_clock_gate kept_gate (
+    .clk         (clk),
+    .enable      (notice_3),
+    .test_enable (scan_en),
+    .gated_clk   (kept_clk)
+  );
+
   // A CKPT_INTERVAL write at D-2 or D-1 has not reached the count by D.
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge decision_clk or negedge rst_n) begin
     if (!rst_n) begin
       snap_frozen   <= 1'b0;
       snap_rollback <= 1'b0;
       snap_live     <= '0;
       snap_count    <= '0;
-    end else if (notice_1) begin
-      snap_frozen   <= frozen_next[notice_line_1];
-      snap_rollback <= rollback_next[notice_line_1];
-      snap_live     <= live[notice_line_1];
-      snap_count    <= (ckpt_write || ckpt_write_q) ? 16'd0 : count[notice_line_1];
+    end else begin
+      snap_frozen   <= notice_frozen;
+      snap_rollback <= notice_rollback;
+      snap_live     <= notice_live;
+      snap_count    <= (ckpt_write || ckpt_write_q || notice_restarted) ? 16'd0 : notice_count;
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge kept_clk or negedge rst_n) begin
     if (!rst_n) begin
       snap_residual <= '0;
       snap_number   <= '0;
       snap_usable   <= 1'b0;
-    end else if (notice_3) begin
-      snap_residual <= kept_residual[notice_line_3][notice_parity_3];
-      snap_number   <= {kept_number[notice_line_3][notice_parity_3], notice_parity_3};
-      snap_usable   <= kept_usable[notice_line_3][notice_parity_3] && !recent;
+    end else begin
+      snap_residual <= notice_residual;
+      snap_number   <= {notice_number, notice_parity_3};
+      snap_usable   <= notice_usable && !recent;
     end
   end
 
@@ -593,24 +863,7 @@ module ec_guard (
   // Statistics pulses and line state
   // ------------------------------------------------------------------------------
 
-  logic [15:0] magnitude;
-  logic [3:0]  bin;
-
-  assign magnitude = res_value[15] ? 16'(-res_value) : res_value;
-
-  always_comb begin
-    bin = 4'd0;
-    for (int b = 0; b < 15; b++) begin
-      if (magnitude[b]) begin
-        bin = 4'(b + 1);
-      end
-    end
-    if (magnitude[15]) begin
-      bin = 4'd15;
-    end
-  end
-
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge event_clk or negedge rst_n) begin
     if (!rst_n) begin
       ev_impulse    <= '0;
       ev_burst      <= '0;
@@ -619,8 +872,6 @@ module ec_guard (
       ev_align      <= '0;
       ev_forced     <= '0;
       hist_valid    <= 1'b0;
-      hist_line     <= '0;
-      hist_bin      <= '0;
     end else begin
       for (int l = 0; l < 16; l++) begin
         ev_impulse[l]    <= res_impulse && res_line == 4'(l);
@@ -631,8 +882,16 @@ module ec_guard (
       ev_burst    <= rise;
       ev_rollback <= mark;
       hist_valid  <= res_valid;
-      hist_line   <= res_line;
-      hist_bin    <= bin;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      hist_line <= '0;
+      hist_bin  <= '0;
+    end else begin
+      hist_line <= res_line;
+      hist_bin  <= res_bin;
     end
   end
 

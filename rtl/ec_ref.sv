@@ -8,6 +8,7 @@ module ec_ref #(
 ) (
   input  logic                   clk,
   input  logic                   rst_n,
+  input  logic                   scan_en,
   input  logic                   init_busy,
   input  logic [7:0]             init_addr,
   input  logic [3:0]             cycle,
@@ -25,6 +26,10 @@ module ec_ref #(
 
   logic [3:0] newest_word [16];
   logic [3:0] newest_slot [16];
+  logic [3:0] line_word;
+  logic [3:0] line_slot;
+  logic [3:0] next_word;
+  logic [3:0] next_slot;
   logic       ctx_run;
   logic [3:0] ctx_line;
   logic [4:0] ctx_sample;
@@ -38,37 +43,65 @@ module ec_ref #(
   assign ctx_offset = 4'd11 - ctx_slot;
   assign ctx_last   = 4'((TAPS + 1 + int'(ctx_offset)) / 12);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic ctx_clk;
+
+  ec_clock_gate ctx_gate (
+    .clk         (clk),
+    .enable      (ctx_load),
+    .test_enable (scan_en),
+    .gated_clk   (ctx_clk)
+  );
+
+  always_ff @(posedge ctx_clk or negedge rst_n) begin
     if (!rst_n) begin
       ctx_run    <= 1'b0;
       ctx_line   <= '0;
       ctx_sample <= '0;
       ctx_word   <= '0;
       ctx_slot   <= '0;
-    end else if (ctx_load) begin
+    end else begin
       ctx_run    <= pass_run;
       ctx_line   <= pass_line;
       ctx_sample <= pass_sample;
-      ctx_word   <= newest_word[pass_line];
-      ctx_slot   <= newest_slot[pass_line];
+      ctx_word   <= line_word;
+      ctx_slot   <= line_slot;
     end
   end
 
   // The newest sample of a line moves one place a pass through 144 places.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      for (int l = 0; l < 16; l++) begin
-        newest_word[l] <= '0;
-        newest_slot[l] <= '0;
-      end
-    end else if (ctx_load && pass_run) begin
-      if (newest_slot[pass_line] == 4'd11) begin
-        newest_slot[pass_line] <= 4'd0;
-        newest_word[pass_line] <= (newest_word[pass_line] == 4'd11) ? 4'd0 : newest_word[pass_line] + 4'd1;
+  assign line_word = newest_word[pass_line];
+  assign line_slot = newest_slot[pass_line];
+  assign next_slot = (line_slot == 4'd11) ? 4'd0 : line_slot + 4'd1;
+  assign next_word = (line_slot != 4'd11) ? line_word : (line_word == 4'd11) ? 4'd0 : line_word + 4'd1;
+
+  for (genvar l = 0; l < 16; l++) begin : g_line
+    logic newest_load;
+    logic newest_clk;
+
+    assign newest_load = ctx_load && pass_run && (pass_line == 4'(l));
+
+    ec_clock_gate newest_gate (
+      .clk         (clk),
+      .enable      (newest_load),
+      .test_enable (scan_en),
+      .gated_clk   (newest_clk)
+    );
+
+    logic [3:0] line_newest_word;
+    logic [3:0] line_newest_slot;
+
+    always_ff @(posedge newest_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        line_newest_word <= '0;
+        line_newest_slot <= '0;
       end else begin
-        newest_slot[pass_line] <= newest_slot[pass_line] + 4'd1;
+        line_newest_word <= next_word;
+        line_newest_slot <= next_slot;
       end
     end
+
+    assign newest_word[l] = line_newest_word;
+    assign newest_slot[l] = line_newest_slot;
   end
 
   // ------------------------------------------------------------------------------
@@ -124,20 +157,35 @@ module ec_ref #(
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      ram_en    <= 1'b0;
-      ram_we    <= 1'b0;
-      ram_addr  <= '0;
-      ram_wdata <= '0;
+      ram_en   <= 1'b0;
+      ram_we   <= 1'b0;
+      ram_addr <= '0;
     end else if (init_busy) begin
-      ram_en    <= 1'b1;
-      ram_we    <= 1'b1;
-      ram_addr  <= init_addr;
+      ram_en   <= 1'b1;
+      ram_we   <= 1'b1;
+      ram_addr <= init_addr;
+    end else begin
+      ram_en   <= read_needed || (op_write && ctx_run);
+      ram_we   <= op_write && ctx_run;
+      ram_addr <= {ctx_line, op_write ? ctx_word : read_word};
+    end
+  end
+
+  // Write data, loaded only for a write
+  logic wdata_clk;
+
+  ec_clock_gate wdata_gate (
+    .clk         (clk),
+    .enable      (init_busy || (op_write && ctx_run)),
+    .test_enable (scan_en),
+    .gated_clk   (wdata_clk)
+  );
+
+  always_ff @(posedge wdata_clk or negedge rst_n) begin
+    if (!rst_n) begin
       ram_wdata <= '0;
     end else begin
-      ram_en    <= read_needed || (op_write && ctx_run);
-      ram_we    <= op_write && ctx_run;
-      ram_addr  <= {ctx_line, op_write ? ctx_word : read_word};
-      ram_wdata <= {4'd0, merged};
+      ram_wdata <= init_busy ? 64'd0 : {4'd0, merged};
     end
   end
 
@@ -197,25 +245,18 @@ module ec_ref #(
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      window_new    <= '0;
-      window_old    <= '0;
-      waiting       <= '0;
       waiting_valid <= 1'b0;
       start         <= '0;
       pops_left     <= '0;
     end else if (pass_start) begin
-      window_new    <= merged;
-      window_old    <= word_q;
       waiting_valid <= 1'b0;
       start         <= ctx_offset;
       pops_left     <= ctx_run ? ctx_last - 4'd1 : 4'd0;
     end else begin
       if (advance) begin
-        window_new <= window_old;
-        window_old <= waiting_valid ? waiting : word_q;
-        start      <= start + 4'(LANES) - 4'd12;
+        start <= start + 4'(LANES) - 4'd12;
       end else begin
-        start      <= start + 4'(LANES);
+        start <= start + 4'(LANES);
       end
       if (pop) begin
         pops_left <= pops_left - 4'd1;
@@ -223,30 +264,77 @@ module ec_ref #(
       if (pop && !waiting_valid) begin
         waiting_valid <= 1'b0;
       end else if (pop || !waiting_valid) begin
-        waiting       <= word_q;
         waiting_valid <= word_valid;
       end
     end
   end
 
+  // Window and waiting word, each behind its own gate
+  logic window_load;
+  logic window_clk;
+  logic waiting_load;
+  logic waiting_clk;
+
+  assign window_load  = pass_start || advance;
+  assign waiting_load = !pass_start && (pop == waiting_valid);
+
+  ec_clock_gate window_gate (
+    .clk         (clk),
+    .enable      (window_load),
+    .test_enable (scan_en),
+    .gated_clk   (window_clk)
+  );
+
+  ec_clock_gate waiting_gate (
+    .clk         (clk),
+    .enable      (waiting_load),
+    .test_enable (scan_en),
+    .gated_clk   (waiting_clk)
+  );
+
+  always_ff @(posedge window_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      window_new <= '0;
+      window_old <= '0;
+    end else if (pass_start) begin
+      window_new <= merged;
+      window_old <= word_q;
+    end else begin
+      window_new <= window_old;
+      window_old <= waiting_valid ? waiting : word_q;
+    end
+  end
+
+  always_ff @(posedge waiting_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      waiting <= '0;
+    end else begin
+      waiting <= word_q;
+    end
+  end
+
   // Broadcast, newest sample first
-  logic [4:0] stream [24];
-  logic [5*(LANES+2)-1:0] taps_next;
+  // The stream is shifted by whole samples in four steps of 8, 4, 2 and 1, and
+  // each step keeps only the samples that the later steps can still reach.
+  localparam int WIDTH = 5 * (LANES + 2);
+
+  logic [119:0]      stream;
+  logic [WIDTH+34:0] shift_8;
+  logic [WIDTH+14:0] shift_4;
+  logic [WIDTH+4:0]  shift_2;
+  logic [WIDTH-1:0]  taps_next;
 
   always_comb begin
     for (int u = 0; u < 12; u++) begin
-      stream[u]      = window_new[5*(11-u) +: 5];
-      stream[u + 12] = window_old[5*(11-u) +: 5];
-    end
-    taps_next = '0;
-    for (int i = 0; i < LANES + 2; i++) begin
-      for (int r = 0; r < 12; r++) begin
-        if (start == 4'(r)) begin
-          taps_next[5*i +: 5] = stream[r + i];
-        end
-      end
+      stream[5*u +: 5]        = window_new[5*(11-u) +: 5];
+      stream[5*(u + 12) +: 5] = window_old[5*(11-u) +: 5];
     end
   end
+
+  assign shift_8   = start[3] ? (WIDTH+35)'(stream >> 40) : (WIDTH+35)'(stream);
+  assign shift_4   = start[2] ? (WIDTH+15)'(shift_8 >> 20) : (WIDTH+15)'(shift_8);
+  assign shift_2   = start[1] ? (WIDTH+5)'(shift_4 >> 10) : (WIDTH+5)'(shift_4);
+  assign taps_next = start[0] ? WIDTH'(shift_2 >> 5) : WIDTH'(shift_2);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

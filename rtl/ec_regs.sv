@@ -68,6 +68,12 @@ module ec_regs (
   logic        control_write;
   logic [15:0] frozen;
   logic [31:0] read_value;
+  logic        take;
+  logic        take_clk;
+  logic        read_load;
+  logic        read_clk;
+  logic [6:1]  control_enable;
+  logic [6:1]  control_clk;
 
   logic [15:0] step_enable;
   logic [15:0] scale_enable;
@@ -140,12 +146,19 @@ module ec_regs (
   end
 
   // Request copy, taken once xreq_sync shows the crossing fields stable
-  always_ff @(posedge clk) begin
-    if (state == STATE_IDLE && xreq_sync && !core_unavail) begin
-      request_addr  <= xaddr[11:2];
-      request_write <= xwrite;
-      request_wdata <= xwdata;
-    end
+  assign take = state == STATE_IDLE && xreq_sync && !core_unavail;
+
+  ec_clock_gate take_gate (
+    .clk         (clk),
+    .enable      (take),
+    .test_enable (scan_en),
+    .gated_clk   (take_clk)
+  );
+
+  always_ff @(posedge take_clk) begin
+    request_addr  <= xaddr[11:2];
+    request_write <= xwrite;
+    request_wdata <= xwdata;
   end
 
   assign stat_write = request_write;
@@ -153,12 +166,18 @@ module ec_regs (
   assign stat_wdata = request_wdata;
 
   // Read data, no reset so that a core reset cannot change a word in flight
-  always_ff @(posedge clk) begin
-    if (state == STATE_EXECUTE && register_access && !request_write) begin
-      xrdata <= read_value;
-    end else if (state == STATE_STATS && stat_done && !request_write) begin
-      xrdata <= stat_rdata;
-    end
+  assign read_load = !request_write && ((state == STATE_EXECUTE && register_access) ||
+                                        (state == STATE_STATS && stat_done));
+
+  ec_clock_gate read_gate (
+    .clk         (clk),
+    .enable      (read_load),
+    .test_enable (scan_en),
+    .gated_clk   (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
+    xrdata <= (state == STATE_STATS) ? stat_rdata : read_value;
   end
 
   // ------------------------------------------------------------------------------
@@ -176,24 +195,63 @@ module ec_regs (
   // Control registers
   // ------------------------------------------------------------------------------
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // One gate for each register, at word index 1 to 6
+  for (genvar i = 1; i < 7; i++) begin : control
+    assign control_enable[i] = control_write && index == 3'(i);
+
+    ec_clock_gate control_gate (
+      .clk         (clk),
+      .enable      (control_enable[i]),
+      .test_enable (scan_en),
+      .gated_clk   (control_clk[i])
+    );
+  end
+
+  always_ff @(posedge control_clk[1] or negedge rst_n) begin
     if (!rst_n) begin
       ckpt_interval <= 16'd0;
-      thr_ratio     <= 8'd16;
-      thr_floor     <= 32'h0001_0000;
-      holdoff       <= 8'd8;
-      warmup        <= 8'd16;
-      max_freeze    <= 16'd1024;
-    end else if (control_write) begin
-      case (index)
-        3'd1:    ckpt_interval <= request_wdata[15:0];
-        3'd2:    thr_ratio     <= request_wdata[7:0];
-        3'd3:    thr_floor     <= request_wdata;
-        3'd4:    holdoff       <= request_wdata[7:0];
-        3'd5:    warmup        <= request_wdata[7:0];
-        3'd6:    max_freeze    <= request_wdata[15:0];
-        default: ;
-      endcase
+    end else begin
+      ckpt_interval <= request_wdata[15:0];
+    end
+  end
+
+  always_ff @(posedge control_clk[2] or negedge rst_n) begin
+    if (!rst_n) begin
+      thr_ratio <= 8'd16;
+    end else begin
+      thr_ratio <= request_wdata[7:0];
+    end
+  end
+
+  always_ff @(posedge control_clk[3] or negedge rst_n) begin
+    if (!rst_n) begin
+      thr_floor <= 32'h0001_0000;
+    end else begin
+      thr_floor <= request_wdata;
+    end
+  end
+
+  always_ff @(posedge control_clk[4] or negedge rst_n) begin
+    if (!rst_n) begin
+      holdoff <= 8'd8;
+    end else begin
+      holdoff <= request_wdata[7:0];
+    end
+  end
+
+  always_ff @(posedge control_clk[5] or negedge rst_n) begin
+    if (!rst_n) begin
+      warmup <= 8'd16;
+    end else begin
+      warmup <= request_wdata[7:0];
+    end
+  end
+
+  always_ff @(posedge control_clk[6] or negedge rst_n) begin
+    if (!rst_n) begin
+      max_freeze <= 16'd1024;
+    end else begin
+      max_freeze <= request_wdata[15:0];
     end
   end
 

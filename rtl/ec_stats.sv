@@ -6,6 +6,7 @@
 module ec_stats (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        init_busy,
   // The sweep runs over 1024 words and this memory holds 512
   /* verilator lint_off UNUSEDSIGNAL */
@@ -31,7 +32,8 @@ module ec_stats (
 );
 
   localparam int QUEUE_DEPTH = 16;
-  localparam int COUNTERS    = 112;
+  localparam int KINDS       = 7;
+  localparam int COUNTERS    = 16 * KINDS;
 
   typedef enum logic [1:0] {
     PHASE_IDLE,
@@ -58,7 +60,11 @@ module ec_stats (
   logic [8:0]  ram_addr;
   logic [31:0] ram_wdata;
   logic [31:0] ram_rdata;
+  logic        read_done;
+  logic        read_clk;
   logic [31:0] read_q;
+  logic        issue_load;
+  logic        issue_clk;
 
   logic [7:0]  queue_entry [QUEUE_DEPTH];
   logic [4:0]  queue_head;
@@ -86,8 +92,22 @@ module ec_stats (
     .rdata (ram_rdata)
   );
 
-  // Read capture, nothing between the macro and this register
+  // Read capture, nothing between the macro and this register. The wrapper
+  // holds its word until the next read, so the capture is clocked only in
+  // the cycle after a read. read_done has no reset, so that a core reset
+  // between a read and its capture leaves the capture as it was.
   always_ff @(posedge clk) begin
+    read_done <= ram_en && !ram_we;
+  end
+
+  ec_clock_gate read_gate (
+    .clk         (clk),
+    .enable      (read_done),
+    .test_enable (scan_en),
+    .gated_clk   (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
     read_q <= ram_rdata;
   end
 
@@ -103,10 +123,25 @@ module ec_stats (
   assign queue_head_next = queue_head + {4'd0, issue_hist};
   assign queue_tail_next = queue_tail + {4'd0, hist_valid};
 
-  always_ff @(posedge clk) begin
-    if (hist_valid) begin
-      queue_entry[queue_tail[3:0]] <= {hist_line, hist_bin};
+  for (genvar e = 0; e < QUEUE_DEPTH; e++) begin : g_entry
+    logic       push;
+    logic       entry_clk;
+    logic [7:0] entry;
+
+    assign push = hist_valid && (queue_tail[3:0] == 4'(e));
+
+    ec_clock_gate entry_gate (
+      .clk         (clk),
+      .enable      (push),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry <= {hist_line, hist_bin};
     end
+
+    assign queue_entry[e] = entry;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -131,16 +166,38 @@ module ec_stats (
 
   // A drained counter restarts from the pulse of the same cycle, so nothing
   // that arrives during its read-modify-write is lost. Three bits hold seven
-  // events, several frames of the contracted rates between two visits.
-  for (genvar i = 0; i < COUNTERS; i++) begin : counter
-    always_ff @(posedge clk or negedge rst_n) begin
-      if (!rst_n) begin
-        pending[i] <= '0;
-      end else if (issue_drain && drain_index == 7'(i)) begin
-        pending[i] <= {2'b00, event_pulse[i]};
-      end else if (event_pulse[i] && pending[i] != 3'd7) begin
-        pending[i] <= pending[i] + 3'd1;
+  // events, several frames of the contracted rates between two visits. The
+  // sixteen counters of a kind share a gate, which opens for a pulse of the
+  // kind or a drain of one of them.
+  for (genvar k = 0; k < KINDS; k++) begin : kind
+    logic touch;
+    logic kind_clk;
+
+    assign touch = (|event_pulse[16*k +: 16]) || (issue_drain && drain_index[6:4] == 3'(k));
+
+    ec_clock_gate kind_gate (
+      .clk         (clk),
+      .enable      (touch),
+      .test_enable (scan_en),
+      .gated_clk   (kind_clk)
+    );
+
+    for (genvar l = 0; l < 16; l++) begin : counter
+      localparam int I = 16 * k + l;
+
+      logic [2:0] count;
+
+      always_ff @(posedge kind_clk or negedge rst_n) begin
+        if (!rst_n) begin
+          count <= '0;
+        end else if (issue_drain && drain_index == 7'(I)) begin
+          count <= {2'b00, event_pulse[I]};
+        end else if (event_pulse[I] && count != 3'd7) begin
+          count <= count + 3'd1;
+        end
       end
+
+      assign pending[I] = count;
     end
   end
 
@@ -225,7 +282,16 @@ module ec_stats (
   end
 
   // Address and write source, kept from issue to the write
-  always_ff @(posedge clk) begin
+  assign issue_load = init_busy || issue_access || issue_hist || issue_drain;
+
+  ec_clock_gate issue_gate (
+    .clk         (clk),
+    .enable      (issue_load),
+    .test_enable (scan_en),
+    .gated_clk   (issue_clk)
+  );
+
+  always_ff @(posedge issue_clk) begin
     if (init_busy) begin
       ram_addr     <= init_addr[8:0];
       read_modify  <= 1'b0;

@@ -56,6 +56,7 @@ module ec_sum (
   logic [42:0] total_full;
   /* verilator lint_on UNUSEDSIGNAL */
   logic        sum_valid;
+  logic        sum_clk;
   logic [26:0] total;
   logic [3:0]  sum_line;
   logic [7:0]  sum_number;
@@ -64,12 +65,27 @@ module ec_sum (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      sum_valid  <= 1'b0;
+      sum_valid <= 1'b0;
+    end else begin
+      sum_valid <= chain_north_valid;
+    end
+  end
+
+  // The total and its line are read only while sum_valid is high, so they
+  // load with the chain's valid bit alone.
+  ec_clock_gate sum_gate (
+    .clk         (clk),
+    .enable      (chain_north_valid),
+    .test_enable (scan_en),
+    .gated_clk   (sum_clk)
+  );
+
+  always_ff @(posedge sum_clk or negedge rst_n) begin
+    if (!rst_n) begin
       total      <= '0;
       sum_line   <= '0;
       sum_number <= '0;
     end else begin
-      sum_valid  <= chain_north_valid;
       total      <= total_full[42:16];
       sum_line   <= est_line;
       sum_number <= est_number;
@@ -85,7 +101,7 @@ module ec_sum (
   // Every entry is its own gated bank because it is written once per pass.
   logic [19:0] est_value  [16][2];
   logic [7:0]  est_num    [16][2];
-  logic        est_valid  [16][2];
+  logic [15:0] est_held;
   logic [15:0] newest;
   logic        store_entry;
 
@@ -115,23 +131,33 @@ module ec_sum (
 
       logic [19:0] value;
       logic [7:0]  number;
-      logic        valid;
 
       always_ff @(posedge gated_clk or negedge rst_n) begin
         if (!rst_n) begin
           value  <= '0;
           number <= '0;
-          valid  <= 1'b0;
         end else begin
           value  <= estimate;
           number <= sum_number;
-          valid  <= 1'b1;
         end
       end
 
       assign est_value[l][k] = value;
       assign est_num[l][k]   = number;
-      assign est_valid[l][k] = valid;
+
+      if (k == 0) begin : g_held
+        logic held;
+
+        always_ff @(posedge gated_clk or negedge rst_n) begin
+          if (!rst_n) begin
+            held <= 1'b0;
+          end else begin
+            held <= 1'b1;
+          end
+        end
+
+        assign est_held[l] = held;
+      end
     end
   end
 
@@ -142,52 +168,116 @@ module ec_sum (
   // A line is armed at E0+300, the second edge after E0 at which the frame
   // phase equals phi(E0+300).
   logic [1:0] arm_state [16];
-  logic [7:0] arm_phase [16];
   logic [7:0] rx_number [16];
+  logic [7:0] arm_target;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      for (int l = 0; l < 16; l++) begin
-        arm_state[l] <= '0;
-        arm_phase[l] <= '0;
-      end
-    end else begin
-      for (int l = 0; l < 16; l++) begin
-        if (arm_state[l] == 2'd0) begin
-          if (ref_taken && ref_taken_line == 4'(l)) begin
-            arm_state[l] <= 2'd1;
-            arm_phase[l] <= phase + 8'd43;
-          end
-        end else if (arm_state[l] != 2'd3 && phase == arm_phase[l]) begin
-          arm_state[l] <= arm_state[l] + 2'd1;
-        end
+  assign arm_target = phase + 8'd43;
+
+  // The arming phase is loaded once after a reset, so it has a gate per line.
+  for (genvar l = 0; l < 16; l++) begin : g_arm
+    logic       start;
+    logic       start_clk;
+    logic [1:0] state;
+    logic [7:0] target;
+
+    assign start = (state == 2'd0) && ref_taken && (ref_taken_line == 4'(l));
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        state <= '0;
+      end else if (start || (state != 2'd0 && state != 2'd3 && phase == target)) begin
+        state <= state + 2'd1;
       end
     end
+
+    ec_clock_gate start_gate (
+      .clk         (clk),
+      .enable      (start),
+      .test_enable (scan_en),
+      .gated_clk   (start_clk)
+    );
+
+    always_ff @(posedge start_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        target <= '0;
+      end else begin
+        target <= arm_target;
+      end
+    end
+
+    assign arm_state[l] = state;
   end
 
   // ------------------------------------------------------------------------------
   // Residual path
   // ------------------------------------------------------------------------------
 
-  // Edge t, west input register
+  // Edge t, west input register. The data stages of the residual path load
+  // only with a sample, so they and the arithmetic behind them stay still
+  // between samples.
   logic        in_valid;
+  logic        in_load;
+  logic        in_clk;
+  logic [3:0]  sample_line;
+  logic [15:0] sample_select;
   logic [15:0] in_data;
+
+  assign in_load = rx_valid && rx_ready;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       in_valid <= 1'b0;
-      in_line  <= '0;
-      in_data  <= '0;
     end else begin
-      in_valid <= rx_valid && rx_ready;
-      in_line  <= rx_line;
-      in_data  <= rx_data;
+      in_valid <= in_load;
+    end
+  end
+
+  ec_clock_gate in_gate (
+    .clk         (clk),
+    .enable      (in_load),
+    .test_enable (scan_en),
+    .gated_clk   (in_clk)
+  );
+
+  // The line is also kept decoded, so the estimate select starts from
+  // registers.
+  always_ff @(posedge in_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sample_line   <= '0;
+      sample_select <= 16'd1;
+      in_data       <= '0;
+    end else begin
+      sample_line   <= rx_line;
+      sample_select <= 16'd1 << rx_line;
+      in_data       <= rx_data;
+    end
+  end
+
+  // The guard's copy of the line sits at the east end, so the west copy
+  // drives only the estimate select. Its own gate keeps synthesis from
+  // merging the two copies.
+  logic guard_line_clk;
+
+  ec_clock_gate guard_line_gate (
+    .clk         (clk),
+    .enable      (in_load),
+    .test_enable (scan_en),
+    .gated_clk   (guard_line_clk)
+  );
+
+  always_ff @(posedge guard_line_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      in_line <= '0;
+    end else begin
+      in_line <= rx_line;
     end
   end
 
   // Edge t+1, estimate select and subtract. Both entries are subtracted while
   // the numbers are compared, and the hit picks a difference. An entry never
-  // stored holds 0, which is the estimate answered when none is held.
+  // stored holds 0, which is the estimate answered when none is held. Entry 1
+  // takes the first estimate after a reset and the entries then alternate, so
+  // entry 1 holds one once entry 0 does or while it is the newest.
   logic        armed;
   logic [7:0]  pair_number;
   logic        hit_0;
@@ -197,26 +287,81 @@ module ec_sum (
   logic        pick_1;
   logic [20:0] difference;
 
-  assign armed        = (arm_state[in_line] == 2'd3);
-  assign pair_number  = rx_number[in_line] + {{5{align[3*in_line+2]}}, align[3*in_line +: 3]};
-  assign hit_0        = est_valid[in_line][0] && (est_num[in_line][0] == pair_number);
-  assign hit_1        = est_valid[in_line][1] && (est_num[in_line][1] == pair_number);
-  assign difference_0 = {{5{in_data[15]}}, in_data} - {est_value[in_line][0][19], est_value[in_line][0]};
-  assign difference_1 = {{5{in_data[15]}}, in_data} - {est_value[in_line][1][19], est_value[in_line][1]};
-  assign pick_1       = !hit_0 && (hit_1 || newest[in_line]);
-  assign difference   = pick_1 ? difference_1 : difference_0;
+  logic [1:0]  select_arm;
+  logic [7:0]  select_number;
+  logic [2:0]  select_align;
+  logic        select_held;
+  logic        select_newest;
+  logic [7:0]  select_scale;
+  logic [7:0]  select_entry_number [2];
+  logic [19:0] select_entry_value  [2];
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      for (int l = 0; l < 16; l++) begin
-        rx_number[l] <= '0;
+  always_comb begin
+    select_arm          = '0;
+    select_scale        = '0;
+    select_number       = '0;
+    select_align        = '0;
+    select_held         = 1'b0;
+    select_newest       = 1'b0;
+    select_entry_number = '{default: '0};
+    select_entry_value  = '{default: '0};
+    for (int l = 0; l < 16; l++) begin
+      if (sample_select[l]) begin
+        select_arm    = select_arm | arm_state[l];
+        select_number = select_number | rx_number[l];
+        select_align  = select_align | align[3*l +: 3];
+        select_scale  = select_scale | scale[8*l +: 8];
+        select_held   = select_held | est_held[l];
+        select_newest = select_newest | newest[l];
+        for (int k = 0; k < 2; k++) begin
+          select_entry_number[k] = select_entry_number[k] | est_num[l][k];
+          select_entry_value[k]  = select_entry_value[k] | est_value[l][k];
+        end
       end
-    end else if (in_valid && armed) begin
-      rx_number[in_line] <= rx_number[in_line] + 8'd1;
     end
   end
 
+  assign armed        = (select_arm == 2'd3);
+  assign pair_number  = select_number + {{5{select_align[2]}}, select_align};
+  assign hit_0        = select_held && (select_entry_number[0] == pair_number);
+  assign hit_1        = (select_held || select_newest) && (select_entry_number[1] == pair_number);
+  assign difference_0 = {{5{in_data[15]}}, in_data} - {select_entry_value[0][19], select_entry_value[0]};
+  assign difference_1 = {{5{in_data[15]}}, in_data} - {select_entry_value[1][19], select_entry_value[1]};
+  assign pick_1       = !hit_0 && (hit_1 || select_newest);
+  assign difference   = pick_1 ? difference_1 : difference_0;
+
+  // Each count steps once per sample of its line, from one shared incrementer
+  logic [7:0] number_next;
+
+  assign number_next = select_number + 8'd1;
+
+  for (genvar l = 0; l < 16; l++) begin : g_count
+    logic       count;
+    logic       count_clk;
+    logic [7:0] number;
+
+    assign count = in_valid && (arm_state[l] == 2'd3) && sample_select[l];
+
+    ec_clock_gate count_gate (
+      .clk         (clk),
+      .enable      (count),
+      .test_enable (scan_en),
+      .gated_clk   (count_clk)
+    );
+
+    always_ff @(posedge count_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        number <= '0;
+      end else begin
+        number <= number_next;
+      end
+    end
+
+    assign rx_number[l] = number;
+  end
+
   logic        sub_valid;
+  logic        sub_clk;
   logic [3:0]  sub_line;
   logic [20:0] sub_difference;
   logic [7:0]  sub_scale;
@@ -225,17 +370,30 @@ module ec_sum (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      sub_valid       <= 1'b0;
+      sub_valid <= 1'b0;
+    end else begin
+      sub_valid <= in_valid;
+    end
+  end
+
+  ec_clock_gate sub_gate (
+    .clk         (clk),
+    .enable      (in_valid),
+    .test_enable (scan_en),
+    .gated_clk   (sub_clk)
+  );
+
+  always_ff @(posedge sub_clk or negedge rst_n) begin
+    if (!rst_n) begin
       sub_line        <= '0;
       sub_difference  <= '0;
       sub_scale       <= '0;
       sub_number      <= '0;
       sub_align_error <= 1'b0;
     end else begin
-      sub_valid       <= in_valid;
-      sub_line        <= in_line;
+      sub_line        <= sample_line;
       sub_difference  <= difference;
-      sub_scale       <= scale[8*in_line +: 8];
+      sub_scale       <= select_scale;
       sub_number      <= pair_number;
       sub_align_error <= !(armed && (hit_0 || hit_1));
     end
@@ -250,15 +408,30 @@ module ec_sum (
   assign scaled  = $signed(sub_difference) * $signed({1'b0, sub_scale});
   assign shifted = scaled[28:4];
 
+  logic mid_clk;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      mid_valid       <= 1'b0;
+      mid_valid <= 1'b0;
+    end else begin
+      mid_valid <= sub_valid;
+    end
+  end
+
+  ec_clock_gate mid_gate (
+    .clk         (clk),
+    .enable      (sub_valid),
+    .test_enable (scan_en),
+    .gated_clk   (mid_clk)
+  );
+
+  always_ff @(posedge mid_clk or negedge rst_n) begin
+    if (!rst_n) begin
       mid_line        <= '0;
       mid_residual    <= '0;
       mid_number      <= '0;
       mid_align_error <= 1'b0;
     end else begin
-      mid_valid       <= sub_valid;
       mid_line        <= sub_line;
       mid_residual    <= (shifted[24:15] == {10{shifted[15]}}) ? shifted[15:0] :
                          shifted[24] ? 16'h8000 : 16'h7FFF;
@@ -267,18 +440,34 @@ module ec_sum (
     end
   end
 
-  // Edge t+3, east output registers
+  // Edge t+3, east output registers. The residual and its line hold between
+  // residuals.
+  logic res_clk;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       res_valid   <= 1'b0;
-      res_line    <= '0;
-      res_data    <= '0;
       res_impulse <= 1'b0;
     end else begin
       res_valid   <= mid_valid;
-      res_line    <= mid_line;
-      res_data    <= mid_residual;
       res_impulse <= mid_valid && (mid_align_error || impulse);
+    end
+  end
+
+  ec_clock_gate res_gate (
+    .clk         (clk),
+    .enable      (mid_valid),
+    .test_enable (scan_en),
+    .gated_clk   (res_clk)
+  );
+
+  always_ff @(posedge res_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      res_line <= '0;
+      res_data <= '0;
+    end else begin
+      res_line <= mid_line;
+      res_data <= mid_residual;
     end
   end
 

@@ -218,6 +218,7 @@ module galah_ec #(
   ec_sched scheduler (
     .clk            (clk),
     .rst_n          (core_rst_n),
+    .scan_en        (scan_en),
     .init_busy      (init_busy),
     .init_addr      (init_addr),
     .running        (running),
@@ -277,6 +278,7 @@ module galah_ec #(
   ) reference (
     .clk         (clk),
     .rst_n       (core_rst_n),
+    .scan_en     (scan_en),
     .init_busy   (init_busy),
     .init_addr   (init_addr[7:0]),
     .cycle       (phase[3:0]),
@@ -306,6 +308,7 @@ module galah_ec #(
     ) lane (
       .clk             (clk),
       .rst_n           (core_rst_n),
+      .scan_en         (scan_en),
       .init_busy       (init_busy),
       .init_addr       (init_addr),
       .bc_rd_en        (bc_rd_en),
@@ -439,6 +442,7 @@ module galah_ec #(
   ec_stats statistics (
     .clk           (clk),
     .rst_n         (core_rst_n),
+    .scan_en       (scan_en),
     .init_busy     (init_busy),
     .init_addr     (init_addr),
     .hist_valid    (hist_valid),

@@ -269,10 +269,9 @@ foreach class {macro fill} {
   set count [expr {[dict exists $counts $class] ? [dict get $counts $class] : 0}]
   puts [format "  %-20s %7d (not counted)" $class $count]
 }
-# Planned size from the specification, corrected to the measured design, and
-# the growth that repair and the ECO stage may add
-set planned 62600
-set ceiling 65700
+# Placed size of the recovery plan of release 1.1 and its target
+set planned 49700
+set ceiling 50000
 row "placed cells" [format "%d, %+.1f%% on the plan of %d" $counted [expr {100.0 * ($counted - $planned) / $planned}] $planned] \
   "at most $ceiling" [expr {$counted <= $ceiling ? "PASS" : "FAIL"}]
 puts [format "  The count is %.2f times the requirements' estimate of about 31,000 cells." [expr {$counted / 31000.0}]]

@@ -18,6 +18,26 @@ check run, and the sky130 level and the project's own scripts passed as
 configured. One row stands in `signoff/pending`, for the sky130 level's
 final-netlist gate simulation (below).
 
+## Main on the way to release 1.1
+
+Main holds the area and power recovery of release 1.1, which is not yet
+signed off. The figures in the table below and the verdict above belong to
+release 1.0 (commit 69525c6, run r10), which stays buildable from its commit.
+Release 1.1 keeps the function, ports, clocks, latency and memories, and
+targets at most 50,000 placed cells and at most 110 mW at the workload
+(specification, section 11). The plan and its review are in the
+specification and in `doc/design_review.rst` (rows R3-1 to R3-12).
+
+The first part of the plan has landed in the RTL and flow. A trial synthesis
+gives about 40,150 cells (1.0: 55,289), and trial placements are recorded in
+`runs/r11_recovery_trials.rst`. Open for release 1.1: timing of the deeper
+carry trees in the lane update and the sum unit's subtract, the second part
+of the plan (interval counts, `STEP`, pass numbers and history positions in
+spare words of the reference memory), RTL freeze, the new outline in the
+limits, the mutant proofs of the new RTL, and the release run. Until the
+release, `scripts/targets.tcl`, the run record and the sign-off of main are
+not the signed-off figures.
+
 ## Targets
 
 The table holds each target of the specification against its measured value.
