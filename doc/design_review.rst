@@ -266,10 +266,11 @@ A row marked open is not yet covered.
      - The deeper Brent-Kung trees could make the guard's impulse stage and
        other single-cycle paths miss 100 MHz.
      - medium
-     - Confirmed by the trial placement: the guard's threshold product ends
-       at -0.83 ns and three more groups miss by up to 0.51 ns. The paths are
-       restructured before RTL freeze.
-     - open
+     - Confirmed by a trial placement: the guard's threshold product ended
+       at -0.83 ns and three more groups missed by up to 0.51 ns. The guard
+       keeps a plain product, the sum unit keeps its line decoded and gives
+       the guard its own copy, and the lane update is a carry-select adder.
+     - run r11e, placement met; routed timing open
    * - R3-5
      - A square formed from a 15-bit magnitude is wrong for a residual of
        -32768.
@@ -301,10 +302,10 @@ A row marked open is not yet covered.
        8.1 allows for repair, and the clock gates added by the plan were not
        counted in the projection.
      - medium
-     - The trial was taken through the clock tree (49,136 cells with 295
-       gates). With the antenna and ECO growth of release 1.0 it comes to
-       about 50,100, so the two reserve steps are taken into the plan as its
-       second part.
+     - A trial was taken through the clock tree (run r11b, 49,136 cells
+       with 295 gates). With the antenna and ECO growth of release 1.0 the
+       first part comes to about 49,600, so the two reserve steps are taken
+       into the plan as its second part.
      - open
    * - R3-9
      - The interval counts can move into the reference memory after all: a

@@ -1415,7 +1415,7 @@ by the sign-off power check of the routed design.
        the square; interval counts in gated banks per line with one
        shared incrementer; line state, event pulses, snapshots and the
        residual data behind clock gates
-     - -4,423
+     - -4,272
      - about -2
      - yes, but the residual data stages hold between residuals
    * - RC-4
@@ -1423,7 +1423,7 @@ by the sign-off power check of the routed design.
        carry-in instead of a negation; product rows carry their sign bit
        inverted with one correction constant; the partial sum and the sum
        chain behind clock gates
-     - -1,010
+     - -1,330
      - -3.3 with RC-6 and RC-7
      - yes
    * - RC-5
@@ -1439,14 +1439,14 @@ by the sign-off power check of the routed design.
      - Scheduler: one shared pass-number incrementer; the update term
        ``STEP * e`` built over four cycles from 4-bit digits instead of a
        17 x 16 multiplier; per-line and per-phase register groups gated
-     - -1,875
+     - -1,848
      - with RC-4
      - yes
    * - RC-7
      - Reference: one shared position update; the tap broadcast as a
        four-stage shifter; history position, pass context, window and write
        data gated
-     - -1,033
+     - -1,010
      - with RC-4
      - yes in every reachable state
    * - RC-8
@@ -1454,13 +1454,13 @@ by the sign-off power check of the routed design.
        phases gated per line, the estimate total gated by its valid bit, the
        derived valid of the second entry; residual data stages load only with
        a sample, and ``res_data`` and ``res_line`` hold between residuals
-     - -647
+     - -233
      - about -2
      - yes, except ``res_data`` and ``res_line`` while ``res_valid`` is low
    * - RC-9
      - Statistics: pending counters gated by kind, queue entries gated
        each, the read capture only after a read, the issue registers gated
-     - -295
+     - -298
      - -2.1
      - yes
    * - RC-10
@@ -1491,34 +1491,34 @@ gives the trial synthesis by unit beside release 1.0.
      - Area, trial (um2)
    * - Lanes (8)
      - 21,188
-     - 16,242
-     - 2,040
-     - 229,199
+     - 15,922
+     - 2,016
+     - 226,817
    * - Guard
      - 14,946
-     - 10,044
+     - 10,195
      - 2,582
-     - 191,538
+     - 192,766
    * - Sum unit
      - 5,789
-     - 4,911
-     - 1,372
-     - 100,455
+     - 5,325
+     - 1,392
+     - 103,737
    * - Scheduler
      - 4,045
-     - 2,073
+     - 2,100
      - 483
-     - 38,150
+     - 38,390
    * - Statistics
      - 3,563
-     - 3,070
+     - 3,067
      - 535
-     - 47,214
+     - 47,122
    * - Reference
      - 2,949
-     - 1,910
+     - 1,933
      - 517
-     - 36,672
+     - 36,721
    * - Registers
      - 2,330
      - 1,880
@@ -1531,21 +1531,27 @@ gives the trial synthesis by unit beside release 1.0.
      - 15,098
    * - Total
      - 55,289
-     - 40,609
-     - 8,398
-     - 699,086
+     - 40,901
+     - 8,394
+     - 701,413
 
-A placement of the trial netlist, with RC-2 and RC-11 and its 295 clock
-gates, holds 45,962 cells, and 49,136 after the clock tree and hold repair.
+The trial is the RTL of commit 3a75f18 (run r11e). It holds 296 clock
+gates.
+
+A placement of the trial netlist (run r11e) holds 45,419 cells and meets
+the placement target of section 9.7. An earlier trial with 295 clock gates
+(run r11b) grew by 3,174 cells through the clock tree and hold repair.
 Release 1.0 gained 274 antenna diodes after routing and 428 hold cells and
-304 repair buffers in its ECO stage, so the plan as it stands comes to about
-50,100 placed cells, just over the target. The two steps held in reserve in
-the table of macro candidates below are therefore taken into the plan as its
-second part, with their own review. The same placement misses the placement target of section
-9.7: the guard's threshold product ends at -0.83 ns and three other groups
-(guard impulse decision, lane update, sum unit subtract) between -0.51 and
--0.13 ns, because the Brent-Kung trees are deeper. Those paths are
-restructured before RTL freeze.
+304 repair buffers in its ECO stage, so the first part comes to about 49,600
+placed cells, with less than the 5% growth that section 8.1 allows for
+repair. The two steps of the table of macro candidates below are therefore
+taken into the plan as its second part, with their own review. On the way,
+the guard's threshold product, the sum unit's subtract and the lane update
+missed the placement target by up to 0.83 ns, because the Brent-Kung trees
+are deeper and ABC's area mapping turned some of them into long chains. The
+guard keeps a plain product, the sum unit keeps its line decoded and gives
+the guard its own copy, and the lane update is a carry-select adder (run
+r11).
 
 Gated registers change what a flip-flop holds only in cycles in which 1.0
 held it by a multiplexer, or, for the data stages of the residual path, in

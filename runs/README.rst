@@ -123,6 +123,59 @@ marks a figure that the run did not reach.
      - 0
      - 63,368
      - 1,091,135
+   * - r11a
+     - trial
+     - placement, clock tree
+     - -0.43
+     - -18.4
+     - ---
+     - ---
+     - ---
+     - 58,943 after the tree
+     - ---
+   * - r11b
+     - trial
+     - placement, clock tree
+     - -0.83
+     - -33.4
+     - ---
+     - ---
+     - ---
+     - 49,136 after the tree
+     - ---
+   * - r11c
+     - trial
+     - placement
+     - -0.36
+     - -11.5
+     - ---
+     - ---
+     - ---
+     - 44,875
+     - ---
+   * - r11d
+     - trial
+     - placement
+     - -0.38
+     - -15.6
+     - ---
+     - ---
+     - ---
+     - 45,086
+     - ---
+   * - r11e
+     - 3a75f18
+     - placement, clock tree
+     - 0.00 placed, -0.39 after the tree
+     - -1.59 after the tree
+     - ---
+     - ---
+     - ---
+     - 48,605 after the tree
+     - ---
+
+Rows r11a to r11d are trials of uncommitted working trees on the way to
+release 1.1. Their cells are placed cells unless marked.
 
 The records below describe the runs that decided something.
 
@@ -144,5 +197,7 @@ The records below describe the runs that decided something.
 * ``r10_final_signoff.rst``: ``make signoff`` of release 1.0 from a clean
   checkout, with the verdict, worst paths and a comparison with r05 and r07.
 * ``r10_views.rst``: the hand-off views of r10's database and their check.
+* ``r11_recovery_trials.rst``: placement trials of the recovery plan of
+  release 1.1, the timing of the Brent-Kung trees and the cell count by class.
 * ``kit_equivalence_limit.rst``: the kit equivalence script fails when its
   proof time limit runs out, shown on a planted fault.

@@ -28,15 +28,24 @@ targets at most 50,000 placed cells and at most 110 mW at the workload
 (specification, section 11). The plan and its review are in the
 specification and in `doc/design_review.rst` (rows R3-1 to R3-12).
 
-The first part of the plan has landed in the RTL and flow. A trial synthesis
-gives about 40,150 cells (1.0: 55,289), and trial placements are recorded in
-`runs/r11_recovery_trials.rst`. Open for release 1.1: timing of the deeper
-carry trees in the lane update and the sum unit's subtract, the second part
-of the plan (interval counts, `STEP`, pass numbers and history positions in
-spare words of the reference memory), RTL freeze, the new outline in the
-limits, the mutant proofs of the new RTL, and the release run. Until the
-release, `scripts/targets.tcl`, the run record and the sign-off of main are
-not the signed-off figures.
+The first part of the plan has landed in the RTL and flow (commit 3a75f18).
+Its trial synthesis gives 40,901 cells (1.0: 55,289) and its trial placement
+45,419 cells with the placement target met (run r11e,
+`runs/r11_recovery_trials.rst`). It is not routed or signed off. Open for
+release 1.1: the second part of the plan (interval counts, `STEP`, pass
+numbers and history positions in spare words of the reference memory) and
+its review, RTL freeze, the new outline in the limits, the mutants check
+(24 of 30 caught by the locked testbench, listed in `signoff/pending` with
+each survivor read), the mutant proofs of the new RTL, routing, the ECO
+stage, power and the release run. `scripts/targets.tcl` now holds the
+placed-cell target of release 1.1.
+
+A fault of `scripts/mutant_equivalence.sh` was found while the plan's units
+were proved: it runs `opt_clean` before it exposes the compared SRAM pins,
+which removes logic that feeds only those pins, so its proofs on release
+1.0 did not compare the SRAM address and data pins of the statistics and
+coefficient memories. The script is not yet fixed, and its cases still name
+lines of release 1.0's RTL, so it fails on main.
 
 ## Targets
 
