@@ -336,3 +336,80 @@ A row marked open is not yet covered.
      - low
      - Corrected.
      - ---
+
+Review of the second part
+=========================
+
+The second part of the plan (specification, section 11, line word in the
+reference memory) was reviewed by a third reviewer with the same documents.
+Rows R4-1 to R4-8 are the findings. The second part is not yet in the RTL,
+so every row stays open until its RTL, its review fixes and a run cover it.
+
+.. list-table:: Review findings of the second part
+   :header-rows: 1
+   :widths: 7 35 9 33 16
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R4-1
+     - As worded, a ``STEP`` write merged at a decision point with no waiting
+       sample advanced the pass number and position, which shifts the
+       line's pairing and history until a core reset.
+     - high
+     - Only a pass that runs advances them, and a merge alone writes back
+       the captured values (now stated; the prototype did so).
+     - open
+   * - R4-2
+     - The interval counts have no free memory edge for their write-back at
+       ``D + 5``, because the adapt decision is not known at ``D + 1``.
+     - medium
+     - Keep the counts in registers, or move the write-back to ``D + 14``
+       and the bus access to ``D + 1``, with the stale flag tested at *D* and
+       at ``D + 5``.
+     - open
+   * - R4-3
+     - A read of ``STEP`` of the line in flight waits for the next line's bus
+       slot, up to 32 core cycles, not 20.
+     - medium
+     - Allow a read of the line's own ``STEP`` at ``D - 2`` and state the
+       bound of the wait states in the interface.
+     - open
+   * - R4-4
+     - The word-map section says a pass needs at most 14 of the 16 cycles,
+       while the second part needs at most 13, and neither gives the
+       operation schedule.
+     - medium
+     - Give the schedule by write position and correct the bound, with an
+       assertion that no pass uses slot cycles 3, 6 and 9.
+     - open
+   * - R4-5
+     - The capture registers of the line word and of the bus read are not
+       specified, so a bus read at ``D - 2`` could replace the line word the
+       pass takes at *D*.
+     - medium
+     - Three separate loads: history words only after history reads, the
+       line word at ``D - 4`` held to ``D + 2``, bus read data at ``D - 1``.
+     - open
+   * - R4-6
+     - If the pass copied ``STEP`` before the merge, writes taken from
+       ``D - 18`` to ``D - 1`` would act one frame late.
+     - low
+     - The pass takes the merged value (now stated).
+     - open
+   * - R4-7
+     - The masked write changes the tied bit masks of the reference macro,
+       adds macro input pins that need hold cells, and changes the abstract
+       models of the mutant proofs.
+     - low
+     - Update section 6, count the added cells, and model masks in the
+       proofs.
+     - open
+   * - R4-8
+     - New cross-die paths (pass-number parity to the guard, bus read data
+       to the registers) are not in section 9.6.
+     - low
+     - Add them.
+     - open

@@ -1625,11 +1625,12 @@ at slot cycle 8, the line word is used as below.
      - A waiting bus access to ``STEP`` of another line (masked write of bits
        15:0, or read), and the parity of the pass number to the guard
    * - *D*
-     - Pass number and ``STEP`` of the pass taken from the captured word, a
-       bus write of ``STEP[l]`` merged into it
+     - Pass number and ``STEP`` of the pass taken from the captured word,
+       with a waiting bus write of ``STEP[l]`` merged into the copy that the
+       pass takes
    * - ``D + 1``
-     - Write-back of the line word with the advanced number and position,
-       if the pass runs or a bus write was merged
+     - Write-back of the line word if the pass runs or a bus write was
+       merged. Only a pass that runs advances the number and the position.
    * - ``D + 2``
      - History position of the pass taken from the captured word
 
