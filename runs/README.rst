@@ -165,13 +165,13 @@ marks a figure that the run did not reach.
      - ---
    * - r11e
      - 3a75f18
-     - placement, clock tree
-     - 0.00 placed, -0.39 after the tree
-     - -1.59 after the tree
+     - detailed route
+     - 0.00 placed, -0.39 after the tree, -0.24 global route
+     - -1.44 global route
      - ---
-     - ---
-     - ---
-     - 48,605 after the tree
+     - 0
+     - 0
+     - 49,085 routed
      - ---
 
 Rows r11a to r11d are trials of uncommitted working trees on the way to

@@ -111,6 +111,27 @@ The clock tree and its hold repair added 3,186 cells (2,349 tree buffers,
 repair after routing and to the ECO stage, which release 1.0 needed for its
 last violations too.
 
+Global routing of r11e ends with no overflow (Metal2 32.7%, Metal3 36.9%,
+Metal4 10.9%, Metal5 11.7% of the resources), 4,546,828 um of wire and 204
+antenna diodes, and setup 0.24 ns short (TNS -1.44 ns) with global-route
+parasitics.
+
+Detailed routing of r11e finished with no violation in the router's count
+(3,499,815 um of wire, 388,641 vias). The routed database holds 49,085
+cells, 230 of them antenna diodes and 766 hold cells, before any ECO stage.
+Release 1.0's ECO stage added 732 cells, which would leave this database
+about 180 cells under the target of 50,000. The routed database was not
+judged by the sign-off command. A quick extraction with the kit's rules at
+the slow corner alone, outside the flow, showed hold misses of up to 0.42 ns
+at macro data inputs (reference ``A_DIN``, bank ``B_DIN`` of lane 6), the
+class that the ECO stage repairs; it is not a sign-off figure.
+
+.. code-block:: text
+
+    [INFO DRT-0199]   Number of violations = 0.
+    Total wire length = 3499815 um.
+    Total number of vias = 388641.
+
 Count
 =====
 
@@ -128,5 +149,6 @@ and other buffers 3,869.
 Not run
 =======
 
-No trial was routed before this record, and none was judged by the sign-off
-command. Power was not measured. Hold was judged only by the flow's repair.
+Only r11e was routed, and no trial was judged by the sign-off command, so
+slack, electrical limits, DRC and LVS with the kit's decks, IR drop and power
+were not measured. The ECO stage and the finish stage were not run.

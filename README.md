@@ -26,18 +26,22 @@ release 1.0 (commit 69525c6, run r10), which stays buildable from its commit.
 Release 1.1 keeps the function, ports, clocks, latency and memories, and
 targets at most 50,000 placed cells and at most 110 mW at the workload
 (specification, section 11). The plan and its review are in the
-specification and in `doc/design_review.rst` (rows R3-1 to R3-12).
+specification and in `doc/design_review.rst` (rows R3-1 to R3-12 for the
+first part, R4-1 to R4-8 for the second).
 
 The first part of the plan has landed in the RTL and flow (commit 3a75f18).
-Its trial synthesis gives 40,901 cells (1.0: 55,289) and its trial placement
-45,419 cells with the placement target met (run r11e,
-`runs/r11_recovery_trials.rst`). It is not routed or signed off. Open for
+Its trial synthesis gives 40,901 cells (1.0: 55,289), its trial placement
+45,419 cells with the placement target met, and its trial route 49,085 cells
+with no router violation (run r11e, `runs/r11_recovery_trials.rst`). It has
+not been through the ECO stage or the sign-off command. Open for
 release 1.1: the second part of the plan (interval counts, `STEP`, pass
 numbers and history positions in spare words of the reference memory) and
-its review, RTL freeze, the new outline in the limits, the mutants check
-(24 of 30 caught by the locked testbench, listed in `signoff/pending` with
-each survivor read), the mutant proofs of the new RTL, routing, the ECO
-stage, power and the release run. `scripts/targets.tcl` now holds the
+its RTL, the review rows that stand open, RTL freeze, the new outline in the
+limits, the mutants check (24 of 30 caught by the locked testbench, listed
+in `signoff/pending` with each survivor read), the mutant proofs of the new
+RTL, the ECO stage, sign-off timing, power and IR drop, and the release run.
+CI (`.ci/run` in a clean clone of 3a75f18 with an empty HOME) passed in
+24.4 minutes while a layout ran beside it. `scripts/targets.tcl` now holds the
 placed-cell target of release 1.1.
 
 A fault of `scripts/mutant_equivalence.sh` was found while the plan's units
