@@ -8,9 +8,10 @@ Release 1.0
 ===========
 
 Release 1.0 is the sixteen-line echo canceller in IHP SG13G2 at 100 MHz, in
-one flat block with ten SRAM macros, as built and judged by run r09. The
-release commit and the sign-off verdict are given in the README, with the
-figures of that run.
+one flat block with ten SRAM macros, as built and judged by run r10, the
+clean-checkout ``make signoff`` of commit 783ada8. The release commit
+(69525c6) and the sign-off verdict are given in the README of that commit,
+with the figures of that run.
 
 Contents
 --------
