@@ -1123,97 +1123,127 @@ Mutants
 -------
 
 The sign-off mutants check draws 30 mutants over all modules and 20 in control
-logic. Four of them survive every run. Three are proved to change no port
-behaviour by ``scripts/mutant_equivalence.sh``, and the proof of draw 23 is
-undecided, as listed below.
+logic. On the RTL of release 1.1 it catches 24 of 30 and 18 of 20 with the
+locked testbench, against at least 26 and 14. It proves one control mutant
+equivalent itself and sets one mutant of each draw aside. Its equivalence
+proof runs on the whole design with 20 s of processor time, which does not
+decide any of the survivors below. Each is read below and, where a proof of
+the unit around it is possible, proved by ``scripts/mutant_equivalence.sh``.
+Release 1.0 caught 27 of 30 and 19 of 20 with the same testbench.
 
-.. list-table:: Surviving mutants
+.. list-table:: Surviving mutants of release 1.1
    :header-rows: 1
-   :widths: 8 40 32 20
+   :widths: 8 34 22 36
 
    * - Draw
      - Mutant
      - Scope of the proof
-     - Result
-   * - 0
-     - ``statistics.phase`` is never reset (``ec_stats.sv`` line 177)
+     - Result and reason
+   * - 1
+     - ``scheduler.late_restore`` is never reset (``ec_sched.sv`` line 553)
+     - ``ec_sched`` with its reset synchronizer
+     - equivalent, 10 s. It is loaded with ``late_run``, which the reset
+       clears, and read only after an end that ``late_run`` qualifies.
+   * - 2
+     - ``statistics.phase`` is never reset (``ec_stats.sv`` line 234)
      - ``ec_sched`` and ``ec_stats``
-     - equivalent, 3 s
+     - equivalent, 26 s. The sweep holds the sequencer idle, and its first
+       edge after the sweep sets the phase.
    * - 15
      - ``A_REN`` of the reference SRAM stuck at 1 (``ec_ref_ram.sv`` line 21)
-     - ``ec_sched`` and ``ec_ref``, taps as the lanes use them
-     - equivalent, 626 s
-   * - 23
-     - ``write_group[0]`` stuck at 0 in ``bc_wr_first`` (``ec_sched.sv``
-       line 365)
-     - ``ec_sched``, ``ec_guard`` and one ``ec_lane``
-     - undecided at 1500 s, a miss
-   * - 102
-     - ``guard.ckpt_write_q`` is never reset (``ec_guard.sv`` line 445)
+     - ``ec_sched`` and ``ec_ref``
+     - undecided at 1,800 s. A write then also puts the written word on the
+       SRAM's output one cycle later. The capture register takes it with its
+       valid bit low, so by the read schedule no tap uses it, which the proof
+       has not shown.
+   * - 17
+     - bit 0 of the selected power of line 13 inverted (``ec_guard.sv`` line
+       348)
      - ``ec_guard``
-     - equivalent, 66 s
+     - undecided at 1,800 s, expected to differ. From a power of 0, a square
+       with nonzero low bits stores 1 instead of 0, which moves the next
+       threshold of line 13. No run of the locked testbench places an impulse
+       in that window, so this is a miss of the testbench.
+   * - 25
+     - ``sum_unit.g_line[7].g_entry[0].g_held.held`` is never reset
+       (``ec_sum.sv`` line 151)
+     - ``ec_sum``
+     - undecided at 1,800 s. Within the sum unit alone a difference is
+       expected. In the block the first pass after the sweep carries number
+       0 and an estimate of 0, so the stale flag is expected to select the
+       same value. This is reasoning, not a proof.
+   * - 26
+     - ``write_group[0]`` stuck at 0 in ``bc_wr_first`` (``ec_sched.sv`` line
+       513)
+     - ``ec_sched``, ``ec_guard`` and one ``ec_lane``
+     - undecided at 1,800 s, as draw 23 of release 1.0. The mutant drops a
+       blocked write of group 0 from the pass's clean status. A flag raised
+       during the writes should already have made the pass dirty, which is
+       reasoning, not a proof.
+   * - 105 (control)
+     - ``guard.ckpt_write_q`` is never reset (``ec_guard.sv`` line 564)
+     - ``ec_guard`` with its reset synchronizer
+     - equivalent, 229 s. It takes the cleared ``ckpt_write`` inside the
+       reset, before anything that it feeds is released.
+   * - 111 (control)
+     - ``sum_unit.in_valid`` is never reset (``ec_sum.sv`` line 227)
+     - ``ec_sum`` with its reset synchronizer
+     - undecided at 1,800 s. It takes the cleared ``rx_ready`` inside the
+       reset.
 
-The script builds, for each mutant, a miter of the frozen RTL and a copy with
-the one change, read by Yosys through slang as the mutation tool reads it. A
+With the proofs of draws 1 and 2 the check would catch 26 of 30. The mutants
+check therefore stands in ``signoff/pending`` with these reasons, and the
+testbench stays as locked.
+
+The script builds, for each mutant, a miter of the RTL and a copy with the
+one change, read by Yosys through slang as the mutation tool reads it. A
 reset mutant is made as that tool makes it, by tying the register's
-asynchronous reset inactive. Both designs start from zeros, every input of
-the scope is free, which allows more than the block can do, and ABC proves the
-outputs equal, first by ``dprove`` and then by signal correspondence and
+asynchronous reset inactive. Both designs start from zeros and every input of
+the scope is free, which allows more than the block can do. Every unit of
+release 1.1 holds clock gates, so clock and reset are free inputs under
+``clk2fflogic``, and ``scan_en`` is held low, so scan mode is not covered. A
+reset mutant that needs clock edges inside the reset is proved in a wrapper
+that releases the core reset through its synchronizer. ABC proves the outputs
+equal, first by ``dprove`` and then by signal correspondence and
 property-directed reachability. The SRAMs are abstract models whose stored
 words are inputs shared by both designs, and whose pins in use are compared
-outputs, which is sound while both designs write and read alike. The
-reference proof compares the taps only in the cycles in which the lanes use
-them: a lane registers ``x_tap`` and ``x_sign`` and uses them two edges later,
-in its product while ``bc_mac_en`` is high and in a coefficient write when
-``bc_wr_en`` was high one edge before. During the sweep the mutant does change
-the taps, which no lane uses. Units without clock gates are modelled with
-``async2sync``, which is exact for them because their core reset is released
-through the synchronizer and so spans a clock edge. The guard's gated banks need
-``clk2fflogic``, in which clock and reset are free inputs. Scan mode
-(``test_mode`` high) is not covered. A case name as the second argument runs
-that case alone.
+outputs. The pins are exposed before any unused logic is removed. Release
+1.0's script removed it first, so its proofs did not compare the address and
+data pins of the statistics and coefficient memories. The control case
+``statistics_address_control``, a wrong word address that reaches only the
+statistics SRAM's pins, was found equivalent in 12 s with the old order and
+differing in 8 s with the new one.
 
-An undecided proof fails the script, and so does a control mutant that is not
-found to differ. The three controls, ``statistics.queue_tail`` and
-``guard.rollback`` never reset and ``A_REN`` of the reference SRAM stuck at 0,
-are each found to differ within 11 s.
+Each equivalence case has a control mutant nearby that must be found to
+differ, so that a wrong setup cannot pass. An undecided proof fails the
+script. In run ``PROOF_JOBS=6 scripts/mutant_equivalence.sh`` on the RTL of
+release 1.1, nine of the fifteen cases gave their required verdict, and the
+script failed on the six undecided cases of draws 15, 17, 25, 26 and 111 and
+on the control of draw 26. That control leaves the setup of the proof of draw
+26 unchecked.
 
-The proof of draw 23 was run alone with ``PROOF_SECONDS`` 1500. Its miter
-holds 9,949 latches, 7,390 after signal correspondence. ``dprove`` found no
-difference in 5 frames and stopped at its conflict limit, and
-property-directed reachability reached frame 6 without a verdict when its
-1500 s ran out, after 30 minutes in all. Draw 23 is therefore a surviving
-mutant that no run kills and no proof clears, and the script fails while it
-stands.
-
-The figures below come from the sign-off check before the run ``limits`` was
-added and with the whole of it. The second check ran its bench, coverage and
-mutants checks side by side with four jobs, which lengthened the time of the
-mutants check. The mutants check proves one more drawn mutant equivalent
-itself and sets one aside, and both are left out of the counts.
+The figures below come from the sign-off check of the locked testbench on the
+RTL of each release.
 
 .. list-table:: Coverage and mutants
    :header-rows: 1
    :widths: 40 30 30
 
    * - Figure
-     - Before the run ``limits``
-     - With it
+     - Release 1.0
+     - Release 1.1
    * - Lines covered
-     - 985 of 991 (99.4%)
      - 987 of 991 (99.6%)
+     - 1,171 of 1,173 (99.8%)
    * - Branches covered
-     - 371 of 387 (95.9%)
      - 380 of 387 (98.2%)
+     - 425 of 432 (98.4%)
    * - Mutants caught, all
      - 27 of 30
-     - 27 of 30
+     - 24 of 30
    * - Mutants caught, control
      - 19 of 20
-     - 19 of 20
-   * - Time of the mutants check
-     - 294 s
-     - 527 s
+     - 18 of 20
 
 Edge of the freeze-end flag
 ---------------------------

@@ -1,6 +1,6 @@
 # ------------------------------------------------------------------------------
 # eco.tcl
-# Port, electrical and hold repair on the routed database
+# Port, electrical, setup and hold repair on the routed database
 # ------------------------------------------------------------------------------
 
 source $::env(SCRIPTS_DIR)/util.tcl
@@ -15,6 +15,7 @@ if {$input_variant eq $output_variant} {
 }
 file mkdir $output_dir
 
+set ::setup_margin  0.1
 set ::hold_margin   0.1
 set ::hold_floor    0.05
 set ::port_buffer   sg13g2_buf_4
@@ -271,6 +272,11 @@ proc ::galah_eco_round {round misses} {
       }
       ::galah_upsize_drivers
     }
+    # Setup misses left by routing are mended by sizing alone, because the
+    # round reroutes only the nets of new and resized cells and a pin swap
+    # would change nets without changing a cell
+    repair_timing -setup -setup_margin $::setup_margin -skip_pin_swap -skip_gate_cloning \
+      -skip_buffering -skip_buffer_removal
     repair_timing -hold -hold_margin $::hold_margin -skip_buffer_removal
   } elseif {$electrical} {
     ::galah_upsize_drivers

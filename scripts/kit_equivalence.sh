@@ -38,14 +38,19 @@ cd "$work" || verdict FAIL "no work folder $work"
 # ------------------------------------------------------------------------------
 
 # Each register outside the wrappers must exist in both netlists under one
-# name, on the same clock net. ORFS names a register after its RTL signal; the
-# few that keep a generated name are named here by their Q net instead.
+# name, on the same clock net. ORFS names a register after its RTL signal and
+# cell type; the few that keep a generated name, not always the same bits in
+# both kits, are named here by their Q net, and the others by their signal.
 python3 - "$ihp_netlist" "$sky130_netlist" > registers.txt <<'EOF'
 import re
 import sys
 
 wrapper = re.compile(r'ec_(coef_ram|ref_ram|stat_ram|clock_gate)\$')
 generated = re.compile(r'^_\d+_$')
+cell_suffix = re.compile(r'\$_[A-Z0-9_]+_$')
+
+
+duplicates = []
 
 
 def read_netlist(path):
@@ -67,9 +72,12 @@ def read_netlist(path):
             net = dict((pin, value.strip()) for pin, value in re.findall(r'\.(\w+)\(([^()]*)\)', pins))
             if 'CLK' not in net or 'D' not in net:
                 continue
-            key = instance
             if generated.match(instance):
-                key = 'Q=' + net.get('Q', net.get('Q_N', '?'))
+                key = net.get('Q', net.get('Q_N', '?')).lstrip('\\').strip()
+            else:
+                key = cell_suffix.sub('', instance.lstrip('\\'))
+            if (name, key) in registers:
+                duplicates.append(f'{path}: {name} {key}')
             registers[(name, key)] = net['CLK']
     return registers, wrappers, gates
 
@@ -77,6 +85,9 @@ def read_netlist(path):
 ihp, ihp_wrappers, ihp_gates = read_netlist(sys.argv[1])
 sky, sky_wrappers, sky_gates = read_netlist(sys.argv[2])
 faults = 0
+for duplicate in duplicates:
+    print(f'register name taken twice: {duplicate}')
+    faults += 1
 for label, missing in (('only in IHP', set(ihp) - set(sky)), ('only in sky130', set(sky) - set(ihp))):
     for module, register in sorted(missing):
         print(f'register {label}: {module} {register}')

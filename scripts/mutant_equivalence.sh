@@ -10,8 +10,9 @@ cd "$(dirname "$0")/.."
 out=${1:-build/checks/mutant_equivalence}
 only=${2:-}
 seconds=${PROOF_SECONDS:-1800}
-failures=0
-proofs=0
+parallel=${PROOF_JOBS:-6}
+names=()
+expected=()
 
 fail() {
   echo "FAIL mutant_equivalence: $*"
@@ -28,16 +29,30 @@ mkdir -p "$out"
 
 # prove NAME EXPECT TOP CLOCKING EDIT_FILE EDIT FILE...
 #
-# A second argument runs only the case of that name.
+# A second argument runs only the case of that name, and PROOF_JOBS proofs
+# run at once.
 #
-# The gold design is the frozen RTL and the gate design the same files with
-# one edit. EDIT is a sed expression applied to EDIT_FILE, or "reset WIRE",
+# The gold design is the RTL and the gate design the same files with one
+# edit. EDIT is a sed expression applied to EDIT_FILE, or "reset WIRE",
 # which ties the asynchronous reset of that register inactive as the
 # mutation tool does. EXPECT is "equivalent" for a mutant, and "differs" for
-# a control mutant that the bench kills, which shows that the flow finds a
-# difference at the ports.
+# a control mutant, which shows that the flow finds a difference at the
+# ports.
 prove() {
-  local name=$1 expect=$2 top=$3 clocking=$4 edit_file=$5 edit=$6
+  local name=$1 expect=$2
+
+  [[ -n $only && $name != "$only" ]] && return 0
+  names+=("$name")
+  expected+=("$expect")
+
+  while (($(jobs -rp | wc -l) >= parallel)); do
+    wait -n
+  done
+  run_proof "$@" &
+}
+
+run_proof() {
+  local name=$1 top=$3 clocking=$4 edit_file=$5 edit=$6
   shift 6
   local dir=$out/$name
   local gate_files=()
@@ -45,9 +60,6 @@ prove() {
   local verdict
   local file
   local start=$SECONDS
-
-  [[ -n $only && $name != "$only" ]] && return 0
-  proofs=$((proofs + 1))
 
   rm -rf "$dir"
   mkdir -p "$dir"
@@ -59,7 +71,10 @@ prove() {
     for file in "$@"; do
       if [[ $file == "$edit_file" ]]; then
         sed -e "$edit" "$file" >"$dir/$(basename "$file")"
-        cmp -s "$file" "$dir/$(basename "$file")" && fail "$name: the edit changes nothing in $file"
+        if cmp -s "$file" "$dir/$(basename "$file")"; then
+          echo "error 0 the edit changes nothing in $file" >"$dir/result"
+          return
+        fi
         gate_files+=("$dir/$(basename "$file")")
       else
         gate_files+=("$file")
@@ -69,6 +84,8 @@ prove() {
 
   # Both designs start from zeros. The stored SRAM words become one set of
   # inputs shared by both, and the SRAM pins in use become compared outputs.
+  # The pins are exposed before the first opt_clean, because logic that
+  # drives nothing but a pin would otherwise be removed uncompared.
   {
     for side in gold gate; do
       echo "read_verilog -sv tests/mutants/macro_models.sv"
@@ -79,7 +96,6 @@ prove() {
       fi
       echo "proc"
       echo "flatten"
-      echo "opt_clean"
       if [[ $side == gate && -n $reset_wire ]]; then
         echo "select -assert-count 1 c:\$driver\$$reset_wire r:ALOAD_POLARITY=0 %i"
         echo "cd $top"
@@ -88,6 +104,7 @@ prove() {
       fi
       echo "expose -input w:*.proof_stored"
       echo "expose w:*.proof_pins"
+      echo "opt_clean"
       echo "rename $top $side"
       echo "design -stash $side"
     done
@@ -107,8 +124,10 @@ prove() {
     echo "write_aiger -zinit $dir/miter.aig"
   } >"$dir/miter.ys"
 
-  yosys -q -l "$dir/yosys.log" "$dir/miter.ys" >/dev/null 2>&1 ||
-    fail "$name: yosys stopped (see $dir/yosys.log)"
+  if ! yosys -q -l "$dir/yosys.log" "$dir/miter.ys" >/dev/null 2>&1; then
+    echo "error $((SECONDS - start)) yosys stopped (see $dir/yosys.log)" >"$dir/result"
+    return
+  fi
 
   # ABC's combined flow first, then signal correspondence and
   # property-directed reachability for what it leaves undecided
@@ -130,52 +149,105 @@ prove() {
     fi
   fi
 
-  if [[ $verdict == "$expect" ]]; then
-    echo "PASS $name: $verdict in $((SECONDS - start)) s"
-  else
-    echo "FAIL $name: $verdict, $expect required (see $dir/abc.log)"
-    failures=$((failures + 1))
-  fi
+  echo "$verdict $((SECONDS - start))" >"$dir/result"
 }
 
 # ------------------------------------------------------------------------------
 # Cases
 # ------------------------------------------------------------------------------
 
-# async2sync serves the units without clock gates, whose core reset comes
-# released by its synchronizer. The guard's gated banks need clk2fflogic.
+# Every unit holds clock gates, so clock and reset are free inputs under
+# clk2fflogic, and scan_en is held low. A reset mutant that needs clock edges
+# inside the reset gets a wrapper that releases the core reset through its
+# synchronizer. The other wrappers take rst_n directly and so may start
+# without the sweep, which keeps their controls to a few frames.
 
-prove statistics_phase equivalent proof_statistics async2sync "" "reset statistics.phase" \
-  rtl/ihp/ec_stat_ram.sv rtl/ec_sched.sv rtl/ec_stats.sv tests/mutants/proof_statistics.sv
+sched_files="rtl/ihp/ec_clock_gate.sv rtl/ec_sched.sv"
 
-prove statistics_queue_control differs proof_statistics async2sync "" "reset statistics.queue_tail" \
-  rtl/ihp/ec_stat_ram.sv rtl/ec_sched.sv rtl/ec_stats.sv tests/mutants/proof_statistics.sv
+# Scheduler pass end
+prove scheduler_late_restore equivalent proof_schedule clk2fflogic "" "reset scheduler.late_restore" \
+  $sched_files rtl/ec_reset_sync.sv tests/mutants/proof_schedule.sv
 
-prove reference_read_enable equivalent proof_reference async2sync rtl/ihp/ec_ref_ram.sv \
-  "s/\.A_REN       (~we)/.A_REN       (1'b1)/" \
-  rtl/ihp/ec_ref_ram.sv rtl/ec_sched.sv rtl/ec_ref.sv tests/mutants/proof_reference.sv
+prove scheduler_late_line_control differs proof_schedule clk2fflogic "" "reset scheduler.late_line" \
+  $sched_files rtl/ec_reset_sync.sv tests/mutants/proof_schedule.sv
 
-prove reference_read_control differs proof_reference async2sync rtl/ihp/ec_ref_ram.sv \
-  "s/\.A_REN       (~we)/.A_REN       (1'b0)/" \
-  rtl/ihp/ec_ref_ram.sv rtl/ec_sched.sv rtl/ec_ref.sv tests/mutants/proof_reference.sv
-
-prove guard_ckpt_write equivalent ec_guard clk2fflogic "" "reset ckpt_write_q" \
-  rtl/ihp/ec_clock_gate.sv rtl/ec_guard.sv
-
-prove guard_rollback_control differs ec_guard clk2fflogic "" "reset rollback" \
-  rtl/ihp/ec_clock_gate.sv rtl/ec_guard.sv
-
+# Scheduler write group
 prove scheduler_write_first equivalent proof_pass clk2fflogic rtl/ec_sched.sv \
   "s/assign bc_wr_first = (write_group == 4'd0);/assign bc_wr_first = ({write_group[3:1], 1'b0} == 4'd0);/" \
-  rtl/ihp/ec_coef_ram.sv rtl/ihp/ec_clock_gate.sv rtl/ec_sched.sv rtl/ec_lane.sv rtl/ec_guard.sv \
-  tests/mutants/proof_pass.sv
+  rtl/ihp/ec_coef_ram.sv $sched_files rtl/ec_lane.sv rtl/ec_guard.sv tests/mutants/proof_pass.sv
+
+prove scheduler_write_first_control differs proof_pass clk2fflogic rtl/ec_sched.sv \
+  "s/assign bc_wr_first = (write_group == 4'd0);/assign bc_wr_first = 1'b0;/" \
+  rtl/ihp/ec_coef_ram.sv $sched_files rtl/ec_lane.sv rtl/ec_guard.sv tests/mutants/proof_pass.sv
+
+# Statistics sequencer
+prove statistics_phase equivalent proof_statistics clk2fflogic "" "reset statistics.phase" \
+  rtl/ihp/ec_stat_ram.sv $sched_files rtl/ec_stats.sv tests/mutants/proof_statistics.sv
+
+prove statistics_queue_control differs proof_statistics clk2fflogic "" "reset statistics.queue_tail" \
+  rtl/ihp/ec_stat_ram.sv $sched_files rtl/ec_stats.sv tests/mutants/proof_statistics.sv
+
+# A wrong word address of the counter drain reaches no port but the SRAM's
+# own pins, so this control fails if the pins are not compared.
+prove statistics_address_control differs proof_statistics clk2fflogic rtl/ec_stats.sv \
+  "s/2'b10, drain_index\[6:4\]/2'b11, drain_index[6:4]/" \
+  rtl/ihp/ec_stat_ram.sv $sched_files rtl/ec_stats.sv tests/mutants/proof_statistics.sv
+
+# Reference memory read enable
+prove reference_read_enable equivalent proof_reference clk2fflogic rtl/ihp/ec_ref_ram.sv \
+  "s/\.A_REN       (~we)/.A_REN       (1'b1)/" \
+  rtl/ihp/ec_ref_ram.sv $sched_files rtl/ec_ref.sv tests/mutants/proof_reference.sv
+
+prove reference_read_control differs proof_reference clk2fflogic rtl/ihp/ec_ref_ram.sv \
+  "s/\.A_REN       (~we)/.A_REN       (1'b0)/" \
+  rtl/ihp/ec_ref_ram.sv $sched_files rtl/ec_ref.sv tests/mutants/proof_reference.sv
+
+# Sum unit estimate store and input stage
+sum_files="rtl/ihp/ec_clock_gate.sv rtl/ec_reset_sync.sv rtl/ec_sum.sv tests/mutants/proof_residual.sv"
+
+prove sum_estimate_held equivalent proof_residual clk2fflogic "" \
+  "reset sum_unit.g_line[7].g_entry[0].g_held.held" $sum_files
+
+prove sum_input_valid equivalent proof_residual clk2fflogic "" "reset sum_unit.in_valid" $sum_files
+
+prove sum_newest_control differs proof_residual clk2fflogic "" "reset sum_unit.newest" $sum_files
+
+# Guard
+guard_files="rtl/ihp/ec_clock_gate.sv rtl/ec_reset_sync.sv rtl/ec_guard.sv tests/mutants/proof_guard.sv"
+
+prove guard_ckpt_write equivalent proof_guard clk2fflogic "" "reset guard.ckpt_write_q" $guard_files
+
+prove guard_rollback_control differs proof_guard clk2fflogic "" "reset guard.rollback" $guard_files
+
+# Bit 0 of the selected power of line 13, which the testbench misses
+prove guard_power_bit differs proof_guard clk2fflogic rtl/ec_guard.sv \
+  "s/cur_power  = cur_power | power\[l\];/cur_power  = (cur_power | power[l]) ^ 31'(l == 13);/" \
+  $guard_files
 
 # ------------------------------------------------------------------------------
 # Verdict
 # ------------------------------------------------------------------------------
 
-((proofs > 0)) || fail "no case is named $only"
+wait
+((${#names[@]} > 0)) || fail "no case is named $only"
+
+failures=0
+for i in "${!names[@]}"; do
+  name=${names[$i]}
+  expect=${expected[$i]}
+  read -r verdict used detail <"$out/$name/result" 2>/dev/null || verdict=error
+  if [[ $verdict == "$expect" ]]; then
+    echo "PASS $name: $verdict in ${used} s"
+  elif [[ $verdict == error ]]; then
+    echo "FAIL $name: ${detail:-no result}"
+    failures=$((failures + 1))
+  else
+    echo "FAIL $name: $verdict in ${used} s, $expect required (see $out/$name/abc.log)"
+    failures=$((failures + 1))
+  fi
+done
+
 if ((failures > 0)); then
-  fail "$failures of the proofs did not give the required verdict"
+  fail "$failures of the ${#names[@]} proofs did not give the required verdict"
 fi
 echo "PASS mutant_equivalence: every proof gave the required verdict"

@@ -9,7 +9,6 @@
 module proof_pass (
   input  logic         clk,
   input  logic         rst_n,
-  input  logic         scan_en,
   input  logic [4:0]   ref_data,
   input  logic [3:0]   ref_line,
   input  logic         ref_valid,
@@ -92,6 +91,7 @@ module proof_pass (
   ec_sched scheduler (
     .clk            (clk),
     .rst_n          (rst_n),
+    .scan_en        (1'b0),
     .init_busy      (init_busy),
     .init_addr      (init_addr),
     .running        (running),
@@ -145,6 +145,7 @@ module proof_pass (
   ) lane (
     .clk             (clk),
     .rst_n           (rst_n),
+    .scan_en         (1'b0),
     .init_busy       (init_busy),
     .init_addr       (init_addr),
     .bc_rd_en        (bc_rd_en),
@@ -168,7 +169,7 @@ module proof_pass (
   ec_guard guard (
     .clk             (clk),
     .rst_n           (rst_n),
-    .scan_en         (scan_en),
+    .scan_en         (1'b0),
     .running         (running),
     .burst_flag      (burst_flag),
     .flag            (flag),

@@ -36,6 +36,7 @@ module proof_reference (
   ec_sched scheduler (
     .clk            (clk),
     .rst_n          (rst_n),
+    .scan_en        (1'b0),
     .init_busy      (init_busy),
     .init_addr      (init_addr),
     .running        (),
@@ -89,6 +90,7 @@ module proof_reference (
   ) reference (
     .clk         (clk),
     .rst_n       (rst_n),
+    .scan_en     (1'b0),
     .init_busy   (init_busy),
     .init_addr   (init_addr[7:0]),
     .cycle       (phase[3:0]),

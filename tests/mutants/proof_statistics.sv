@@ -44,6 +44,7 @@ module proof_statistics (
   ec_sched scheduler (
     .clk            (clk),
     .rst_n          (rst_n),
+    .scan_en        (1'b0),
     .init_busy      (init_busy),
     .init_addr      (init_addr),
     .running        (),
@@ -95,6 +96,7 @@ module proof_statistics (
   ec_stats statistics (
     .clk           (clk),
     .rst_n         (rst_n),
+    .scan_en       (1'b0),
     .init_busy     (init_busy),
     .init_addr     (init_addr),
     .hist_valid    (hist_valid),
