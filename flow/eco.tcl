@@ -132,19 +132,19 @@ set misses_before [report_state "before"]
 # ------------------------------------------------------------------------------
 
 # The clock trees, the early macro clock taps among them, stay as built
-set protected_nets {}
-set protected_insts {}
+set ::protected_nets {}
+set ::protected_insts {}
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK" || [$net isDoNotTouch]} {
     continue
   }
   $net setDoNotTouch 1
-  lappend protected_nets $net
+  lappend ::protected_nets $net
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
     if {[$iterm isOutputSignal] && ![$inst isDoNotTouch] && ![[$inst getMaster] isBlock]} {
       $inst setDoNotTouch 1
-      lappend protected_insts $inst
+      lappend ::protected_insts $inst
     }
   }
 }
@@ -173,6 +173,94 @@ proc ::galah_buffer_macro_outputs {master_name prefix} {
     ::galah_add_buffer $master_name ${prefix}_buffer_$count $x $y $pin_net $net
     puts "eco: macro output buffer on $pin_name"
     incr count
+  }
+  return $count
+}
+
+# ------------------------------------------------------------------------------
+# Clock buffer fanout
+# ------------------------------------------------------------------------------
+
+# The tree builder leaves a root buffer over the fanout limit where the
+# branches below it lie close together (up to 32 with 100 um clusters). Its
+# loads are split by position into groups within the limit, each behind a
+# copy of the root's buffer, so the whole tree below it gains one stage. The
+# root is not cloned instead, because a gated root hangs on a clock gate of
+# the smallest drive.
+proc ::galah_split_group {loads} {
+  if {[llength $loads] <= $::fanout_limit} {
+    return [list $loads]
+  }
+  set xs {}
+  set ys {}
+  foreach load $loads {
+    lassign $load iterm x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set spread_x [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set spread_y [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set axis [expr {$spread_x >= $spread_y ? 1 : 2}]
+  set sorted [lsort -integer -index $axis $loads]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [::galah_split_group [lrange $sorted 0 [expr {$half - 1}]]] \
+    [::galah_split_group [lrange $sorted $half end]]]
+}
+
+proc ::galah_split_clock_fanout {prefix} {
+  set block [ord::get_db_block]
+  set count 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set driver ""
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      } elseif {[$iterm isInputSignal] && ![string match sg13g2_antenna* [[[$iterm getInst] getMaster] getName]]} {
+        lassign [$iterm getAvgXY] found x y
+        lappend loads [list $iterm $x $y]
+      }
+    }
+    if {$driver eq "" || [llength $loads] <= $::fanout_limit || ![string match clkbuf* [$driver getName]]} {
+      continue
+    }
+    set master [[$driver getMaster] getName]
+    set groups [::galah_split_group $loads]
+
+    # The tree's nets and buffers are protected from the resizer, and odb
+    # refuses to reconnect them until that is lifted
+    set net_protected [$net isDoNotTouch]
+    $net setDoNotTouch 0
+    foreach group $groups {
+      set branch [odb::dbNet_create $block ${prefix}_net_$count]
+      $branch setSigType CLOCK
+      set sum_x 0
+      set sum_y 0
+      foreach load $group {
+        lassign $load iterm x y
+        set inst [$iterm getInst]
+        set inst_protected [$inst isDoNotTouch]
+        $inst setDoNotTouch 0
+        $iterm disconnect
+        $iterm connect $branch
+        $inst setDoNotTouch $inst_protected
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+      }
+      set x [expr {$sum_x / [llength $group]}]
+      set y [expr {$sum_y / [llength $group]}]
+      set buffer [::galah_add_buffer $master ${prefix}_buffer_$count $x $y $net $branch]
+      $buffer setDoNotTouch 1
+      $branch setDoNotTouch 1
+      lappend ::protected_insts $buffer
+      lappend ::protected_nets $branch
+      incr count
+    }
+    $net setDoNotTouch $net_protected
+    puts "eco: [$net getName] split from [llength $loads] loads into [llength $groups] branches"
   }
   return $count
 }
@@ -257,6 +345,7 @@ proc ::galah_eco_round {round misses} {
 
   set ports  [::galah_buffer_ports $::port_buffer eco${round}_port]
   set macros [::galah_buffer_macro_outputs $::macro_buffer eco${round}_macro]
+  set clocks [::galah_split_clock_fanout eco${round}_clock]
   # The resizer's repairs work on global routes, which a later round no longer
   # has for the nets that the earlier one routed (RSZ-0074). Later rounds mend
   # electrical misses by upsizing the driver and hold misses by delay cells.
@@ -278,8 +367,18 @@ proc ::galah_eco_round {round misses} {
     repair_timing -setup -setup_margin $::setup_margin -skip_pin_swap -skip_gate_cloning \
       -skip_buffering -skip_buffer_removal
     repair_timing -hold -hold_margin $::hold_margin -skip_buffer_removal
-  } elseif {$electrical} {
-    ::galah_upsize_drivers
+  } else {
+    if {$electrical} {
+      ::galah_upsize_drivers
+    }
+    set setup 0
+    foreach corner $::env(CORNERS) {
+      incr setup [dict get $misses setup_$corner]
+    }
+    if {$setup} {
+      repair_timing -setup -setup_margin $::setup_margin -skip_pin_swap -skip_gate_cloning \
+        -skip_buffering -skip_buffer_removal
+    }
   }
 
   # Endpoints that hold repair leaves (RSZ-0064) get a delay cell at the pin
@@ -299,7 +398,7 @@ proc ::galah_eco_round {round misses} {
       lappend changed $inst
     }
   }
-  puts "eco: round $round, $ports port buffers, $macros macro output buffers, $delays delay cells, [llength $changed] new or resized cells"
+  puts "eco: round $round, $ports port buffers, $macros macro output buffers, $clocks clock branch buffers, $delays delay cells, [llength $changed] new or resized cells"
 
   set locked {}
   foreach inst [$block getInsts] {
@@ -355,7 +454,7 @@ proc ::galah_eco_round {round misses} {
 # repaired once more if any electrical or hold miss is left.
 set repairable {slew capacitance fanout ports}
 foreach corner $::env(CORNERS) {
-  lappend repairable hold_$corner
+  lappend repairable setup_$corner hold_$corner
 }
 set rounds $::env(ECO_ROUNDS)
 set misses $misses_before
@@ -373,10 +472,10 @@ for {set round 1} {$round <= $rounds} {incr round} {
   }
 }
 
-foreach net $protected_nets {
+foreach net $::protected_nets {
   $net setDoNotTouch 0
 }
-foreach inst $protected_insts {
+foreach inst $::protected_insts {
   $inst setDoNotTouch 0
 }
 

@@ -171,14 +171,17 @@ write_aiger -zinit miter.aig
 EOF
 yosys -q -l miter.log miter.ys > /dev/null 2>&1 || verdict FAIL "miter could not be built (miter.log)"
 
-# A fault that only shows after the initialization sweep can keep ABC busy
-# for long, so an undecided proof is cut off and counts as a failure.
+# Signal correspondence runs on MiniSat with a high conflict limit, because a
+# pair that hits the limit is dropped for good and the registers behind it
+# never merge. dprove reports the latch-free remainder as UNSATISFIABLE. A
+# fault that only shows after the initialization sweep can keep ABC busy for
+# long, so an undecided proof is cut off and counts as a failure.
 abc_seconds=${EQUIV_ABC_SECONDS:-1800}
-timeout "$abc_seconds" yosys-abc -c "read_aiger miter.aig; print_stats; dprove" > proof.log 2>&1
+timeout "$abc_seconds" yosys-abc -c "read_aiger miter.aig; print_stats; &get; &scl; &scorr -c -C 100000; &put; print_stats; dprove" > proof.log 2>&1
 abc_status=$?
 [ $abc_status -eq 124 ] && verdict FAIL "miter not proved within $abc_seconds s ($work/proof.log)"
 grep -m1 'i/o =' proof.log
-if [ $abc_status -ne 0 ] || ! grep -q 'Networks are equivalent' proof.log; then
+if [ $abc_status -ne 0 ] || ! grep -qE '^(UNSATISFIABLE|Networks are equivalent)' proof.log; then
   grep -m 5 -iE 'not equivalent|undecided|failed|error' proof.log
   verdict FAIL "miter not proved ($work/proof.log)"
 fi

@@ -242,7 +242,7 @@ proc cell_class {inst} {
     return "hold cells"
   }
   if {[regexp {^sg13g2_(buf|inv)} $name]} {
-    if {[regexp {^(clkbuf|clkload|clkinv|delaybuf|clk_|cts)} $leaf]} {
+    if {[regexp {^(clkbuf|clkload|clkinv|delaybuf|clk_|cts|eco[0-9]+_clock_buffer)} $leaf]} {
       return "clock tree buffers"
     }
     if {[regexp {^_\d+_$|\$} $leaf]} {
