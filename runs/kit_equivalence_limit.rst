@@ -103,3 +103,52 @@ path and its verdict, and it does not show that any limit separates this fault
 from a pass. The faulty proof was not run to its end, so whether ``dprove``
 would ever find this fault is not known. The earlier fault in ``ec_sum``
 recorded in the port record ran for 28 min without a result.
+
+Release 1.1: signal correspondence
+==================================
+
+On the synthesized netlists of release 1.1 (run r12) ``dprove`` alone did not
+end within the limit, and a trial run of ``&scl; &lcorr; &scorr; &put;
+dprove`` ended ``Networks are UNDECIDED`` after 2,043 s with 6,300 latches
+left. The registers matched by name are in fact inductive one step at a
+time: with every register pair assumed equal, ABC's ``fraig`` proved all
+8,391 next-state pairs equal in 13 s. The default ``&scorr`` gives up on
+hard SAT calls, and a pair that it gives up on is dropped for good, so about
+6,000 pairs behind it never merged. The script now runs
+``&get; &scl; &scorr -c -C 100000; &put; dprove``, which uses MiniSat with a
+conflict limit of 100,000. The lowest limit tried that reduced the miter
+without a give-up was 10,000.
+
+Both runs below used the netlists of run r13 (synthesis of commit 541de67's
+RTL and flow, unchanged since 3a75f18) and the script as committed in
+541de67, with the default limit of 1,800 s. The fault was planted in a
+scratch copy of the sky130 netlist: cell ``_1893_`` of ``ec_regs`` changed
+from ``sky130_fd_sc_hd__nor2_1`` to ``sky130_fd_sc_hd__nand2_1``. It feeds
+``registers.xrdata[5]`` and through it ``ahb_hrdata[5]``, and a cut of the
+sky130 netlists at their registers with ABC's ``cec`` gives ``Networks are
+NOT EQUIVALENT`` at that register.
+
+.. list-table:: Kit equivalence of release 1.1 with the planted fault and without it
+   :header-rows: 1
+
+   * - Item
+     - sky130 netlist with the fault
+     - sky130 netlist as synthesized
+   * - Miter
+     - 16,782 latches
+     - 16,782 latches, 140,391 AND nodes
+   * - After ``&scl`` and ``&scorr``
+     - 3,493 latches, 36,152 AND nodes
+     - 0 latches, 0 AND nodes
+   * - ABC result
+     - ``Networks are NOT EQUIVALENT``, output asserted in frame 1,035, after 923 s
+     - ``UNSATISFIABLE`` for the remaining combinational miter
+   * - Verdict
+     - ``KIT EQUIVALENCE FAIL: miter not proved``
+     - ``KIT EQUIVALENCE PASS``
+   * - Wall time of the script
+     - 1,066 s
+     - 129 s
+
+A fault that shows only later than this one could still end at the time
+limit rather than on a counter-example, which fails the check as well.
