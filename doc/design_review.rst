@@ -219,7 +219,8 @@ and control cases, the other state, memories and budgets. Rows R3-1 to R3-12
 are their findings, and the fix column says where a case already held in the
 RTL and only the documents were short. Bench results are from the sign-off
 bench check on the RTL of the plan's first part, where all twelve runs pass.
-A row marked open is not yet covered.
+A row marked open is not yet covered, and one marked not taken belongs to a
+step that release 1.1 does not take.
 
 .. list-table:: Review findings of the recovery plan
    :header-rows: 1
@@ -270,7 +271,7 @@ A row marked open is not yet covered.
        at -0.83 ns and three more groups missed by up to 0.51 ns. The guard
        keeps a plain product, the sum unit keeps its line decoded and gives
        the guard its own copy, and the lane update is a carry-select adder.
-     - run r11e, placement met; routed timing open
+     - run r11e, placement met; run r13, setup +0.101 ns at sign-off
    * - R3-5
      - A square formed from a 15-bit magnitude is wrong for a residual of
        -32768.
@@ -305,15 +306,18 @@ A row marked open is not yet covered.
      - A trial was taken through the clock tree (run r11b, 49,136 cells
        with 295 gates). With the antenna and ECO growth of release 1.0 the
        first part comes to about 49,600, so the two reserve steps are taken
-       into the plan as its second part.
-     - open
+       into the plan as its second part. Run r13 places 49,562 cells with
+       the first part alone, so the second part is not taken into release
+       1.1.
+     - run r13, targets script (pass)
    * - R3-9
      - The interval counts can move into the reference memory after all: a
        stale flag per line, set by a ``CKPT_INTERVAL`` write, makes the next
        read return 0.
      - low
-     - Taken as the first step of the plan's second part.
-     - open
+     - Taken as the first step of the plan's second part, which is not
+       taken into release 1.1.
+     - not taken
    * - R3-10
      - The per-flip-flop power figures do not add up to the sign-off split of
        release 1.0, so the savings built on them are high.
@@ -322,7 +326,7 @@ A row marked open is not yet covered.
        and judges the power target only by the sign-off power check of the
        routed design. RC-5 lowers the port's memory enable with its write
        enable, which the Liberty's power states need.
-     - open
+     - run r13, sign-off power check (77.8 mW)
    * - R3-11
      - "Every gated register keeps its asynchronous reset" would give
        ``xrdata`` a reset and tear a word that the fabric is taking.
@@ -342,8 +346,10 @@ Review of the second part
 
 The second part of the plan (specification, section 11, line word in the
 reference memory) was reviewed by a third reviewer with the same documents.
-Rows R4-1 to R4-8 are the findings. The second part is not yet in the RTL,
-so every row stays open until its RTL, its review fixes and a run cover it.
+Rows R4-1 to R4-8 are the findings. The second part is not taken into
+release 1.1 (specification, section 11.7), so no RTL covers these rows. They
+stay open with the plan and must be covered if the second part is taken
+later.
 
 .. list-table:: Review findings of the second part
    :header-rows: 1

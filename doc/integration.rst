@@ -11,7 +11,30 @@ Block
 has one core clock, one fabric clock and one supply. Its ports, registers and
 port rules are specified in the interface document, and its floorplan and
 timing budgets in the specification, sections 8 and 9. The measured figures
-below are from run r10, the sign-off run of release 1.0.
+below are those of release 1.1 from run r13, a build of commit 541de67 from
+synthesis through the ECO stage to GDS with its sign-off, unless a table names
+another run.
+
+The block is a rectangle with its origin at the south-west corner of the die.
+Its outline, read from the routed database, is given below. Release 1.0 was
+3,100.8 by 1,942.9 um (6.025 mm2).
+
+.. list-table:: Outline
+   :header-rows: 1
+   :widths: 16 26 26 32
+
+   * - Box
+     - Lower left (um)
+     - Upper right (um)
+     - Size
+   * - Die
+     - 0, 0
+     - 3,050.40, 1,908.90
+     - 3,050.40 x 1,908.90 um, 5.823 mm2
+   * - Core
+     - 9.60, 7.56
+     - 3,040.80, 1,901.34
+     - 3,031.20 x 1,893.78 um, 5.740 mm2
 
 Hand-off views
 ==============
@@ -19,8 +42,9 @@ Hand-off views
 ``make views`` builds every view below from the routed database of the ECO
 stage (``build/flow/results/ihp-sg13g2/galah_ec/eco/6_final.odb``), which
 ``make eco`` or ``make signoff`` must have written first, and then compares
-the views with that database (``scripts/check_views.py``). The kit's own cell
-and SRAM views are not part of the hand-off.
+the views with that database (``scripts/check_views.py``). The views of run
+r13 passed that comparison on all ten items. The kit's own cell and SRAM views
+are not part of the hand-off.
 
 .. list-table:: Hand-off views
    :header-rows: 1
@@ -58,32 +82,46 @@ Pins
 
 The pins are grouped by interface on the die edges as below. The west and
 east pins lie between the two bank rows, and the north and south pins in the
-60 um gap at the middle of each edge.
+60 um gap at the middle of each edge. Positions are pin centres along the
+edge, and every pin is 0.20 um along the edge and 0.72 um deep. The north and
+south pins sit on adjacent Metal2 tracks, 0.48 um apart. The west and east pins
+sit on Metal3 tracks at least one track (0.42 um) apart, with the pass-through
+bits spread over the whole range and the other ports of the edge among them
+between y 732 and 1,206 um.
 
 .. list-table:: Pin sides
    :header-rows: 1
-   :widths: 12 50 12 26
+   :widths: 10 38 10 12 30
 
    * - Side
      - Ports
      - Count
-     - Layers
+     - Layer
+     - Position (um)
    * - West
      - ``pt_in``, ``rx_*``, ``ref_*``
      - 106
      - Metal3
+     - y 450.66 to 1,297.38
    * - East
      - ``pt_out``, ``res_*``, ``burst_flag``
      - 112
      - Metal3
+     - y 451.08 to 1,296.96
    * - North
      - ``ahb_*``
      - 88
-     - Metal2, Metal4
+     - Metal2
+     - x 1,511.04 to 1,552.80
    * - South
      - ``clk``, ``rst_n``, ``scan_*``, ``test_mode``
      - 20
-     - Metal2, Metal4
+     - Metal2
+     - x 1,497.12 to 1,506.24
+
+The clock pins are ``clk`` at x 1,501.92 um on the south edge and ``ahb_hclk``
+at x 1,545.60 um on the north edge. The flow allows Metal2 and Metal4 for the
+north and south pins, and run r13 placed all of them on Metal2.
 
 The block routes signals on Metal1 to Metal5. The chip may route over it only
 on TopMetal2.
@@ -92,17 +130,19 @@ Supply
 ======
 
 The supply pins are TopMetal1 stripes that run north to south across the whole
-block, 41 for ``VDD`` and 41 for ``VSS``. Each is 5.0 um wide, and the pins of
-one net repeat every 75.6 um. The SRAM array supply ``VDDARRAY!`` is joined to
-``VDD`` inside the block, so the chip connects one supply. TopMetal2 is left
-free over the block for the chip's straps.
+block, 40 for ``VDD`` and 40 for ``VSS``. Each is 5.0 um wide, and the pins of
+one net repeat every 75.6 um. The first ``VSS`` pin lies at x 20.7 to 25.7 um
+and the first ``VDD`` pin at x 30.7 to 35.7 um. The SRAM array supply
+``VDDARRAY!`` is joined to ``VDD`` inside the block, so the chip connects one
+supply. TopMetal2 is left free over the block for the chip's straps.
 
 The block assumes that the chip feeds it by horizontal TopMetal2 straps, one
 ``VDD`` and one ``VSS`` strap in every 75.6 um, with each ``VSS`` strap half a
 pitch above a ``VDD`` strap. This is the kit's reference TopMetal2 grid (2.2 um
 straps at 75.6 um) laid in the preferred direction of TopMetal2, across the
 block's pins. A strap joins the pins of its own net by TopVia2 where it
-crosses them and nowhere else, which gives each pin 25 or 26 feed points.
+crosses them and nowhere else. With the first ``VDD`` strap 13.6 um above the
+block origin, this gives each pin 25 feed points, 1,000 on each net.
 ``scripts/ir_crossings.tcl`` lists these points from the routed database in
 the form that the sign-off configuration reads (``[power]`` sources on
 TopMetal1), with the pitch and the offset from the block origin as settings.
@@ -129,74 +169,66 @@ The limit is shared as follows.
      - 12 mV
 
 The chip takes the larger share because its straps carry the block's current
-across the full width. At 118.3 mW each of the 26 ``VDD`` straps over the
-block carries 3.8 mA, drawn evenly along 3,100.8 um. A 2.2 um strap of that
-length has 20.4 ohm, so fed from both ends it drops 9.7 mV (0.8%) over the
-block alone, before the ring and the pads.
+across the full width. At the 77.8 mW of run r13 each of the 25 ``VDD``
+straps over the block carries 2.6 mA, drawn evenly along 3,050.4 um. A 2.2 um
+strap of that length has 20.1 ohm, so fed from both ends it drops 6.5 mV
+(0.54%) over the block alone, before the ring and the pads.
 
 The block's drop was computed by sign-off's IR check at the workload's power
-(typ_1p20V_25C, 1.2 V), with the feed points below. Run r05 is the routed
-database before the ECO stage, run r07 the one after it, and run r10 the
-database of release 1.0. The single-strap
-case puts the ``VDD`` strap on the south edge and the ``VSS`` strap 1,513.6 um
-up, to bound any coarser strap plan.
+(typ_1p20V_25C, 1.2 V), with the feed points below. Run r13 is the routed
+database of release 1.1 after the ECO stage, and runs r10 and r05 are
+databases of release 1.0 on its wider outline. The single-strap case of run
+r05 puts the ``VDD`` strap on the south edge and the ``VSS`` strap 1,513.6 um
+up, to bound any coarser strap plan. It was not repeated on the outline of
+release 1.1.
 
 .. list-table:: Static drop of the block by feed
    :header-rows: 1
-   :widths: 34 10 12 22 22
+   :widths: 34 14 12 20 20
 
    * - Feed
      - Run
      - Power
      - ``VDD``
      - ``VSS``
-   * - Whole TopMetal1 pins
-     - r05
-     - 118.3 mW
-     - 0.526 mV (0.044%)
-     - 0.509 mV (0.042%)
-   * - Strap crossings, 1,066 and 1,025 points
-     - r05
-     - 118.3 mW
-     - 0.526 mV (0.044%)
-     - 0.515 mV (0.043%)
-   * - Strap crossings, 1,066 and 1,025 points
-     - r07
-     - 118.6 mW
-     - 0.526 mV (0.044%)
-     - 0.516 mV (0.043%)
-   * - Strap crossings, as sign-off is configured
-     - r10
+   * - Strap crossings, 1,000 points on each net, as sign-off is configured
+     - r13, release 1.1
+     - 77.8 mW
+     - 0.409 mV (0.034%)
+     - 0.474 mV (0.040%)
+   * - Strap crossings of the outline of release 1.0
+     - r10, release 1.0
      - 118.9 mW
      - 0.566 mV (0.047%)
      - 0.481 mV (0.040%)
    * - One strap per net, 41 points each
-     - r05
+     - r05, release 1.0
      - 118.3 mW
      - 9.40 mV (0.78%)
      - 6.76 mV (0.56%)
 
-Fed at the crossings, the worst points are the SRAM clock repeaters
-(``macro_clock_0_repeater`` at 2161.4, 994.6 um on ``VDD``), where the drop
-lies in the Metal1 rails and via stacks next to the load, so the strap pitch
-hardly changes it. With one strap per net the worst points move to the far
-bank rows, and the drop still stays within the block's share. A coarser strap
-plan should therefore keep the block within 1.0%, provided that every pin
-meets at least one strap of its own net.
+Fed at the crossings, the worst point of run r13 on ``VDD`` is a clock-tree
+buffer of the register clock (``clkbuf_3_2_0_clk_regs`` at 698.2, 1,244.1 um),
+and the worst on ``VSS`` is an SRAM clock repeater (``macro_clock_6_repeater``
+at 2,247.8, 1,096.5 um). In release 1.0 the worst points were SRAM clock
+repeaters too, and in run r05 feeding the whole pins instead of the crossings
+changed the drop by less than 0.01 mV, because it lies in the Metal1 rails and
+via stacks next to the load. With one strap per net the worst points moved to
+the far bank rows, and the drop still stayed within the block's share.
+Release 1.1 draws less current than release 1.0, so a coarser strap plan
+should keep the block within 1.0% as well, provided that every pin meets at
+least one strap of its own net.
 
-The flow's own estimate in its final report reads far more: 1.98% on ``VDD``
-and 3.76% on ``VSS`` for run r05, and 3.95% on a ``VDD`` rail near the east end
-in run r03, which was not analysed again. It feeds the nets over the same
-TopMetal1 pins with the same kit resistances, and the layer values that the
-flow sets for timing do not change it (23.7 mV on ``VDD`` with and without
-them). The difference is its power, a vectorless estimate at slow_1p08V_125C
-of 170 mW. It gives the impulse guard 38.7 mW, against 3.1 mW under the
-workload. The worst ``VSS`` point lies among 71 guard cells in one row pair
-midway between two ``VSS`` pins (x 2896 to 2972 um, y 1043 to 1059 um), where
-the Metal1 rail runs 37.8 um (11.6 ohm) to the via stack at each pin. The
-estimate gives these cells 3.35 mW against 0.041 mW from the workload, and the
-drop there is 45.1 mV against 0.116 mV in sign-off's solution. The flow's
-figure is therefore not used for the supply.
+The flow's own estimate in the final report of the ECO stage reads 0.60% on
+``VDD`` and 0.41% on ``VSS`` for run r13, more than ten times sign-off's
+figure. It feeds the nets over the whole TopMetal1 pins with the same kit
+resistances, and its power is a vectorless estimate at slow_1p08V_125C of
+102 mW against 77.8 mW under the workload. In release 1.0 the same estimate
+read 1.98% on ``VDD`` and 3.76% on ``VSS`` (run r05). That case was traced to
+the estimate's power: it gave the impulse guard 38.7 mW against 3.1 mW under
+the workload, and 71 guard cells in one row pair midway between two ``VSS``
+pins 3.35 mW against 0.041 mW, which made 45.1 mV there against 0.116 mV in
+sign-off's solution. The flow's figure is therefore not used for the supply.
 
 Clocks, resets and contracts
 ============================
@@ -204,8 +236,8 @@ Clocks, resets and contracts
 The chip must provide the clocks and resets below. Both clocks' port budgets
 count from the mean clock arrival at the block's registers, so the chip's tree
 must balance to the block's clock latency as the Liberty view gives it
-(section on clock latency below). The port budgets are those of the specification, section
-9.2.
+(section on clock latency below). The port budgets are those of the
+specification, section 9.2.
 
 .. list-table:: Clocks and resets
    :header-rows: 1
@@ -259,12 +291,8 @@ Clock latency
 =============
 
 The clock latency of each clock from its port to the registers and macros,
-as the Liberty views of run r10 give it, is listed below for each corner,
-with the mean arrival at the registers that sign-off measures. The port
-budgets count from that mean arrival, and the chip's tree must allow for
-the latency. Sign-off measures the arrival with the specified driving cell
-at the port and with its derates, which the Liberty views leave out, so the
-mean can exceed the Liberty range.
+as the Liberty views of run r13 give it, is listed below for each corner.
+The chip's tree must allow for this latency.
 
 .. list-table:: Clock tree latency from the clock port (ns)
    :header-rows: 1
@@ -275,23 +303,45 @@ mean can exceed the Liberty range.
      - typ_1p20V_25C
      - fast_1p32V_m40C
    * - ``clk``
-     - 0.862 to 1.623, mean 1.715
-     - 0.572 to 1.113, mean 1.091
-     - 0.401 to 0.802, mean 0.745
+     - 0.981 to 1.851
+     - 0.642 to 1.207
+     - 0.452 to 0.828
    * - ``ahb_hclk``
-     - 0.478 to 0.519, mean 0.789
-     - 0.323 to 0.361, mean 0.491
-     - 0.231 to 0.263, mean 0.324
+     - 0.423 to 0.444
+     - 0.279 to 0.301
+     - 0.197 to 0.215
+
+The port budgets count from the mean clock arrival at the registers, which
+sign-off measures as below. Sign-off measures the arrival with the specified
+driving cell at the port and with its derates, which the Liberty views leave
+out, so the mean can exceed the Liberty range.
+
+.. list-table:: Mean clock arrival at the registers, run r13 (ns)
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - Clock
+     - slow_1p08V_125C
+     - typ_1p20V_25C
+     - fast_1p32V_m40C
+   * - ``clk``
+     - 1.891
+     - 1.205
+     - 0.818
+   * - ``ahb_hclk``
+     - 0.668
+     - 0.417
+     - 0.273
 
 Port timing
 ===========
 
-The port arcs of the Liberty views of run r10 are listed below for each group of ports,
-with output arcs read at the specified load of 20 fF. They count from the
-clock port, so they contain the clock latency above. The budget is the time
-that the specification, section 9.2, gives the block from the mean clock
-arrival at its registers, and sign-off's slack check holds every port to it
-at every corner.
+The port arcs of the Liberty views of run r13 are listed below for each group
+of ports, with output arcs read at the specified load of 20 fF. They count
+from the clock port, so they contain the clock latency above. The budget is
+the time that the specification, section 9.2, gives the block from the mean
+clock arrival at its registers, and sign-off's slack check holds every port
+to it at every corner.
 
 .. list-table:: Port arcs from the clock port (ns)
    :header-rows: 1
@@ -306,83 +356,87 @@ at every corner.
    * - ``rx_*``
      - input setup, hold
      - 3.5
-     - 0.975, 0.679
-     - 0.458, 0.525
-     - 0.164, 0.421
+     - 0.318, 1.064
+     - 0.108, 0.692
+     - -0.016, 0.491
    * - ``rx_ready``
      - clock to output
      - 3.5
-     - 2.998 to 3.142
-     - 1.855 to 1.957
-     - 1.241 to 1.291
+     - 3.099 to 3.234
+     - 1.913 to 2.006
+     - 1.281 to 1.325
    * - ``ref_*``
      - input setup, hold
      - 4.5
-     - 0.254, 0.570
-     - 0.060, 0.458
-     - -0.031, 0.377
+     - -0.390, 0.829
+     - -0.325, 0.571
+     - -0.302, 0.442
    * - ``burst_*``
      - input setup, hold
      - 5.5
-     - -0.137, 0.442
-     - -0.177, 0.341
-     - -0.180, 0.275
+     - -0.021, 0.821
+     - -0.123, 0.595
+     - -0.155, 0.460
    * - ``pt_in*``
      - input setup, hold
      - 5.0
-     - 0.500, 1.033
-     - 0.238, 0.676
-     - 0.098, 0.485
+     - -0.145, 1.220
+     - -0.157, 0.785
+     - -0.158, 0.559
    * - ``pt_out*``
      - clock to output
      - 5.0
-     - 1.972 to 3.651
-     - 1.290 to 2.256
-     - 0.909 to 1.468
+     - 2.383 to 3.721
+     - 1.527 to 2.284
+     - 1.042 to 1.486
    * - ``res_*``
      - clock to output
      - 4.0
-     - 2.046 to 2.501
-     - 1.340 to 1.570
-     - 0.941 to 1.060
+     - 2.187 to 3.228
+     - 1.391 to 2.008
+     - 0.953 to 1.316
    * - ``ahb_*``
      - input setup, hold
      - 9.0
-     - 2.759, -0.004
-     - 1.549, 0.029
-     - 0.929, 0.036
+     - 2.586, -0.044
+     - 1.473, -0.001
+     - 0.921, 0.016
    * - ``ahb_*``
      - clock to output
      - 9.0
-     - 1.027 to 1.455
-     - 0.671 to 0.912
-     - 0.464 to 0.601
+     - 0.967 to 1.128
+     - 0.622 to 0.719
+     - 0.426 to 0.482
 
 Scan
 ====
 
 The block has eight scan chains, stitched by placement, with their ports on
-the south edge. The chip connects them as below.
+the south edge. The chip connects them as below. The lengths are those of the
+final netlist of run r13, whose scan shift simulation passed on every chain.
 
 .. list-table:: Scan chains
    :header-rows: 1
-   :widths: 20 20 60
+   :widths: 16 16 44 24
 
    * - Chain
      - Clock
      - Ports
+     - Flip-flops
    * - 0 to 6
      - ``clk``
      - ``scan_in[k]`` to ``scan_out[k]``
+     - 1,183 each
    * - 7
      - ``ahb_hclk``
      - ``scan_in[7]`` to ``scan_out[7]``
+     - 110
 
 ``scan_en`` is shared by all chains and also opens every clock gate of the
 block. ``test_mode`` must be high for scan tests, which makes ``rst_n`` reach
 the core registers directly, and both resets must be held high during shift.
-Both clocks shift at 25 MHz, and the scan ports have 25% of that period outside the block.
-The chain lengths are given in the run record.
+Both clocks shift at 25 MHz, and the scan ports have 25% of that period
+outside the block.
 
 Pass-through bus
 ================
@@ -398,7 +452,11 @@ period.
 Open items
 ==========
 
-The items below are open in release 1.0. None of them is a sign-off miss.
+The items below are open in release 1.1. The first two stand in the sign-off
+pending list with a reason that starts with 'tool:'. Run r13 ended
+``SIGNOFF OPEN`` on the IHP level with the mutants check as its only open
+check, so release 1.1 is not signed off while that row stands. The sky130
+level ended ``SIGNOFF PARTIAL`` on its row, as in release 1.0.
 
 .. list-table:: Open items
    :header-rows: 1
@@ -406,6 +464,22 @@ The items below are open in release 1.0. None of them is a sign-off miss.
 
    * - Item
      - State
+   * - Mutants check
+     - Open. The check catches 24 of 30 mutants against at least 26, and 18
+       of 20 control mutants against at least 14. Its own equivalence proof
+       gets 20 s of processor time on the whole design and decides none of
+       the six survivors, and the testbench is locked.
+   * - Surviving mutants
+     - Of the six survivors (specification, section 10.3), draws 1 and 2 are
+       proved equivalent on their units by the project's proof script, which
+       would give 26 of 30. Draws 15, 25 and 26 stay undecided after
+       1,800 s, and draw 17 (bit 0 of the selected power of line 13) is a
+       miss of the testbench. Of the control survivors, draw 105 is proved
+       equivalent and draw 111 stays undecided.
+   * - sky130 final gate simulation
+     - The check asks for a routed database to write a final netlist, and
+       the sky130 build is synthesized only. The synthesized sky130 netlist
+       passes all twelve runs from every start.
    * - Metal density fill
      - The GDS holds filler cells but no metal fill. The chip must fill the
        block's area with its own rules.
@@ -415,11 +489,3 @@ The items below are open in release 1.0. None of them is a sign-off miss.
    * - Test patterns
      - No ATPG patterns are delivered. The chains are checked by a shift
        simulation of the final netlist.
-   * - Surviving mutant 23
-     - A mutant of the scheduler's write-group decode survives every run of
-       the testbench, and its equivalence proof stayed undecided after
-       1,500 s (specification, section 10).
-   * - Freeze-end flag edge
-     - The specification was changed after RTL freeze so that the freeze end
-       uses the burst flag sampled at ``t + 3``, as the RTL does
-       (specification, sections 5.2 and 10.4).

@@ -17,7 +17,10 @@ between the kits (``ec_coef_ram``, ``ec_ref_ram``, ``ec_stat_ram`` and
 Both builds are synthesized by the ORFS Yosys script with the slang front end,
 hierarchical synthesis and the ABC area script. Hierarchical synthesis keeps
 every module, the wrappers included, so the two netlists have the same module
-names, the same wrapper ports and the same register names.
+names and the same wrapper ports. A register is named after its RTL signal in
+both netlists. The few registers that keep a generated name (``_1234_``) are
+not always the same bits in the two kits, so the kit equivalence matches
+registers by RTL signal name and those few by their Q net.
 
 Builds
 ======
@@ -55,102 +58,193 @@ Cell counts
 
 The counts below are taken from the synthesized netlists, before scan
 insertion, tie sharing and placement. Flip-flops include those inside the
-wrappers, and areas are the typical Liberty areas of the cells. Logic includes
-inverters. Macros are counted in their own section.
+wrappers, and areas are the typical Liberty areas of the cells
+(typ_1p20V_25C for IHP, tt_025C_1v80 for sky130). Logic includes inverters.
+Macros are counted in their own section.
 
 The sky130 figures come from the sky130 synthesis (``flow/sky130/config.mk``)
 and the IHP figures from the synthesis step of the IHP flow
-(``flow/config.mk``), both on the same RTL.
+(``flow/config.mk``), both on the same RTL. Release 1.1 is taken from the
+synthesis of run r13, which gives the same counts as that of run r11e, and
+release 1.0 from run r10. The cell counts are below.
 
 .. list-table:: Cells by class after synthesis
    :header-rows: 1
    :widths: 24 19 19 19 19
 
    * - Class
-     - IHP cells
-     - IHP area (um2)
-     - sky130 cells
-     - sky130 area (um2)
+     - IHP 1.0
+     - IHP 1.1
+     - sky130 1.0
+     - sky130 1.1
    * - Logic
-     - 43,081
-     - 385,251
-     - 42,083
-     - 247,922
+     - 43,490
+     - 30,066
+     - 41,953
+     - 35,551
    * - Flip-flops
-     - 8,392
-     - 411,114
-     - 8,762
-     - 218,734
+     - 8,390
+     - 8,394
+     - 8,760
+     - 8,764
    * - Tie cells
      - 27
-     - 196
+     - 27
      - 25
-     - 94
+     - 25
    * - Buffers
-     - 3,260
-     - 36,355
-     - 2,168
-     - 9,968
+     - 3,254
+     - 2,118
+     - 2,157
+     - 1,483
    * - Clock gates
      - 128
-     - 3,948
+     - 296
      - 128
-     - 2,402
+     - 296
    * - Total
-     - 54,888
-     - 836,864
-     - 53,166
-     - 479,120
+     - 55,289
+     - 40,901
+     - 53,023
+     - 46,119
+
+The areas of the same cells are given in the next table.
+
+.. list-table:: Cell area by class after synthesis (um2)
+   :header-rows: 1
+   :widths: 24 19 19 19 19
+
+   * - Class
+     - IHP 1.0
+     - IHP 1.1
+     - sky130 1.0
+     - sky130 1.1
+   * - Logic
+     - 386,762
+     - 281,764
+     - 247,729
+     - 209,081
+   * - Flip-flops
+     - 411,016
+     - 411,212
+     - 218,682
+     - 216,757
+   * - Tie cells
+     - 196
+     - 196
+     - 94
+     - 94
+   * - Buffers
+     - 36,742
+     - 20,697
+     - 9,991
+     - 7,287
+   * - Clock gates
+     - 3,948
+     - 9,130
+     - 2,402
+     - 5,555
+   * - Total
+     - 838,663
+     - 722,999
+     - 478,898
+     - 438,773
+
+Earlier versions of this record gave 54,888 IHP and 53,166 sky130 cells for
+release 1.0. Those counts were taken from the RTL before its freeze, and a
+synthesis of that RTL gives them again exactly. The figures above are those of
+the frozen RTL, as run r10 synthesized it.
 
 The 370 extra sky130 flip-flops are the read-data hold registers of the
-sky130 wrappers (section 4). Every IHP flip-flop is ``sg13g2_dfrbpq_1``, so
-registers without a reset have their reset pin tied high. The sky130 build
-uses ``dfrtp`` (8,055), ``dfxtp`` (396), ``edfxtp`` (284) and ``dfstp`` (27).
-The sign-off size check of the sky130 level counts 49,647 logic cells against
-its ceiling of 66,000 (1.5 times the planned 44,000), buffers and ties aside.
-Both builds are well above the 31,000 cells estimated for the IHP block, and
-the IHP count before scan, ties and repair is already 54,888.
+sky130 wrappers (section 4), in both releases. Every IHP flip-flop is
+``sg13g2_dfrbpq_1``, so registers without a reset have their reset pin tied
+high. The sky130 flip-flops of each release are listed below.
 
-The placed IHP counts of the judged database of run r10 (``make signoff``
-from a clean checkout, after the ECO stage), read by ``scripts/targets.tcl``,
-are below. Against run r05, the flow's own hold repair at the macro inputs
-and the ECO stage's hold repair together added 428 hold cells, and the repair
-buffers grew by 304.
-
-.. list-table:: Placed IHP cells by class, run r10
+.. list-table:: sky130 flip-flops by kind
    :header-rows: 1
-   :widths: 50 25 25
+   :widths: 40 30 30
+
+   * - Cell
+     - Release 1.0
+     - Release 1.1
+   * - ``dfrtp``
+     - 8,054
+     - 8,048
+   * - ``dfxtp``
+     - 396
+     - 600
+   * - ``edfxtp``
+     - 284
+     - 81
+   * - ``dfstp``
+     - 26
+     - 35
+
+The sign-off size check of the sky130 level counts 44,611 cells in run r13
+with buffers and ties aside, against its ceiling of 66,000 (1.5 times the
+planned 44,000), and 46,119 cells in all. Release 1.1 takes 14,388 cells off
+the IHP synthesis of release 1.0, most of them logic, and adds 168 clock
+gates. The IHP count before scan, ties and repair is 40,901, which is still
+above the 31,000 cells estimated for the IHP block.
+
+The placed IHP counts of the judged databases (after the ECO stage), read by
+``scripts/targets.tcl``, are below. Run r10 is ``make signoff`` of release 1.0
+from a clean checkout, and run r13 is the build of release 1.1 (commit
+541de67) from synthesis through the ECO stage. Against run r05, the flow's own
+hold repair at the macro inputs and the ECO stage's hold repair together added
+428 hold cells to release 1.0, and the repair buffers grew by 304. The clock
+tree buffers of run r13 include the 8 branch buffers with which the ECO stage
+splits the three clock-tree roots that had more than 8 loads.
+
+.. list-table:: Placed IHP cells by class
+   :header-rows: 1
+   :widths: 46 18 18 18
 
    * - Class
      - r05
      - r10
+     - r13
    * - Logic
      - 43,487
      - 43,487
+     - 30,062
    * - Flip-flops (scan)
      - 8,387
      - 8,387
+     - 8,391
    * - Clock gates
      - 128
      - 128
+     - 296
    * - Tie cells
      - 104
      - 104
+     - 102
    * - Repair buffers (scan-enable tree, tie and port buffers included)
      - 8,663
      - 8,967
+     - 8,820
    * - Clock tree buffers
      - 978
      - 984
+     - 593
    * - Hold cells
      - 609
      - 1,037
+     - 1,055
    * - Antenna diodes
      - 252
      - 274
+     - 243
    * - Total placed, macros and fill aside
      - 62,608
      - 63,368
+     - 49,562
+
+Release 1.1 places 13,806 fewer cells than release 1.0, and its 49,562 cells
+are within the limit of 50,000 in the specification, section 11.5. Logic
+accounts for 13,425 of the difference and the clock tree for 391, while the
+hold cells and the repair buffers stay close to those of release 1.0.
 
 Macro map
 =========
@@ -211,30 +305,48 @@ only whole bytes.
 Clock-gate map
 ==============
 
-The per-line register banks are clock-gated through ``ec_clock_gate``, whose
-test enable is driven by ``scan_en``. The wrapper holds exactly one latch-based
-integrated clock gate in each kit.
+Registers that load in few cycles are clock-gated through ``ec_clock_gate``,
+whose test enable is driven by ``scan_en``. The wrapper holds exactly one
+latch-based integrated clock gate in each kit, ``sg13g2_slgcp_1`` on IHP and
+``sky130_fd_sc_hd__sdlclkp_1`` on sky130. Release 1.1 has 296 clock gates,
+against 128 in release 1.0, placed as below.
 
-.. list-table:: Clock gates
+.. list-table:: Clock gates of release 1.1
    :header-rows: 1
-   :widths: 34 14 26 26
+   :widths: 18 66 16
 
-   * - Place
+   * - Unit
+     - Gated registers
      - Count
-     - IHP SG13G2
-     - sky130
-   * - ``ec_guard``, per line, two kept and one tracked state bank
-     - 48
-     - ``sg13g2_slgcp_1``
-     - ``sky130_fd_sc_hd__sdlclkp_1``
-   * - ``ec_regs``, per line, step, scale and alignment
-     - 48
-     - ``sg13g2_slgcp_1``
-     - ``sky130_fd_sc_hd__sdlclkp_1``
-   * - ``ec_sum``, per line, two estimate entries
-     - 32
-     - ``sg13g2_slgcp_1``
-     - ``sky130_fd_sc_hd__sdlclkp_1``
+   * - ``ec_lane``
+     - Partial sum and sum chain, in each of the 8 lanes
+     - 16
+   * - ``ec_ref``
+     - History position of the newest sample per line (16), and 4 other
+       groups
+     - 20
+   * - ``ec_sched``
+     - Waiting sample and pass number per line (32), and 8 other groups
+     - 40
+   * - ``ec_sum``
+     - Two estimate entries per line (32), arming target and sample number
+       per line (32), and 6 other groups
+     - 70
+   * - ``ec_guard``
+     - Two kept and one tracked state bank per line (48), interval count per
+       line (16), and 5 other groups
+     - 69
+   * - ``ec_regs``
+     - Step, scale and alignment per line (48), 6 control groups, and 2 other
+       groups
+     - 56
+   * - ``ec_stats``
+     - Histogram queue entries (16), pending event counters with one gate
+       for each of the 7 kinds, and 2 other groups
+     - 25
+
+Release 1.0 gated only the guard's state banks (48), the step, scale and
+alignment registers (48) and the sum unit's estimate entries (32).
 
 ``sg13g2_slgcp_1`` is on the IHP platform's do-not-use list, so the IHP flow
 removes it from that list. The sky130 platform allows
@@ -293,14 +405,23 @@ Equivalence of the kits
 
 ``scripts/kit_equivalence.sh`` proves the two synthesized netlists equal
 outside the wrappers. It first checks that every register outside the
-wrappers exists in both netlists under one instance name and on the same
-clock net, that the wrapper modules have the same ports, and that each
-clock-gate wrapper holds the one kit cell. It then maps the cells of each kit
-to generic logic from the kit's typical Liberty, turns every wrapper instance
-into ports, so that wrapper inputs are compared and wrapper outputs feed both
-sides alike, and has ABC prove the miter (``dprove``) with every register
-starting at its reset value. The last line is ``KIT EQUIVALENCE PASS`` or
-``KIT EQUIVALENCE FAIL``, and the exit status is non-zero on a failure.
+wrappers exists in both netlists under one name and on the same clock net,
+that the wrapper modules have the same ports, and that each clock-gate
+wrapper holds the one kit cell. A register is known by its RTL signal name,
+with the kit's cell suffix removed, and a register with a generated name by
+the net on its Q pin. It then maps the cells of each kit to generic logic
+from the kit's typical Liberty, turns every wrapper instance into ports, so
+that wrapper inputs are compared and wrapper outputs feed both sides alike,
+and builds the miter with every register starting at its reset value. ABC
+first merges equal register pairs by signal correspondence (``&scorr`` on
+MiniSat with a conflict limit of 100,000) and then proves what is left
+(``dprove``), within ``EQUIV_ABC_SECONDS`` (1,800 s unless set). The last
+line is ``KIT EQUIVALENCE PASS`` or ``KIT EQUIVALENCE FAIL``, and the exit
+status is non-zero on a failure.
+
+The runs are listed below. The runs of release 1.0 and of the RTL before its
+freeze used ``dprove`` alone, which did not end within the limit on the
+netlists of release 1.1.
 
 .. list-table:: Equivalence runs
    :header-rows: 1
@@ -309,34 +430,54 @@ starting at its reset value. The last line is ``KIT EQUIVALENCE PASS`` or
    * - Input
      - Result
      - Run time
-   * - IHP flow netlist against the sky130 netlist, same RTL
+   * - Release 1.1 (run r13), IHP flow netlist against the sky130 netlist
+     - PASS, 8,394 registers matched, miter of 16,782 latches reduced to
+       none by signal correspondence and proved
+     - 129 s
+   * - Release 1.1 (run r13), with one ``nor2_1`` in ``ec_regs`` of the
+       sky130 netlist changed to ``nand2_1``
+     - FAIL, miter of 16,782 latches reduced to 3,493, output asserted in
+       frame 1,035
+     - 18 min
+   * - Release 1.0 (run r05), IHP flow netlist against the sky130 netlist
+     - PASS, 8,390 registers matched, miter of 16,774 latches proved
+     - 13 min
+   * - RTL before the freeze of release 1.0, IHP flow netlist against the
+       sky130 netlist
      - PASS, 8,392 registers matched, miter of 16,778 latches proved
      - 10 min
-   * - Earlier RTL, with one ``nor2_1`` in ``ec_ahb`` of the sky130 netlist
-       changed to ``nand2_1``
+   * - Earlier RTL of release 1.0, with one ``nor2_1`` in ``ec_ahb`` of the
+       sky130 netlist changed to ``nand2_1``
      - FAIL, miter output asserted in frame 2
      - 1 min
-   * - Earlier RTL, with one ``nand2_1`` in ``ec_sum`` of the sky130 netlist
-       changed to ``nor2_1``
+   * - Earlier RTL of release 1.0, with one ``nand2_1`` in ``ec_sum`` of the
+       sky130 netlist changed to ``nor2_1``
      - no difference within 20 frames of bounded search and no result
        when the run was stopped
      - stopped at 28 min
-   * - Frozen RTL, with one ``nand2_1`` in the ``ec_sum`` adder of the
-       sky130 netlist changed to ``nor2_1``, limit shortened to 300 s
+   * - Release 1.0 (run r05), with one ``nand2_1`` in the ``ec_sum`` adder
+       of the sky130 netlist changed to ``nor2_1``, limit shortened to 300 s
      - FAIL, miter not proved within 300 s
      - 6.5 min
 
 The fault in ``ec_sum`` shows no difference within the 20 frames of the
 bounded search, most likely because the sum unit has no work during the
-initialization sweep of 1,024 cycles. Such a fault ends as a proof that is not
-finished within the limit, which fails the check but does not locate the
-fault. The time-out was seen to fail the script once, on a fault of that kind
-with the limit shortened to 300 s (``runs/kit_equivalence_limit.rst``).
+initialization sweep of 1,024 cycles. With ``dprove`` alone such a fault ends
+as a proof that is not finished within the limit, which fails the check but
+does not locate the fault. The time-out was seen to fail the script once, on
+a fault of that kind with the limit shortened to 300 s (run record "Kit
+equivalence: the proof time limit").
 
-The sky130 synthesized netlist was also simulated with the testbench from
-three random start states and from all ones. Ten of the eleven runs pass
-from every start. The checkpoint run reports no model mismatch but misses its
-scenario of three valid checkpoints from two random starts and from all ones.
+The planted fault of release 1.1 feeds ``registers.xrdata[5]`` and through it
+``ahb_hrdata[5]``. Signal correspondence leaves 3,493 latches of that miter
+unmerged, and ``dprove`` then finds the counter-example after 923 s, so the
+check fails on the fault itself and not on the time limit. A fault that shows
+only later could still end at the limit, which fails the check as well.
+
+The sky130 synthesized netlist is also simulated with the testbench from
+three random start states and from all ones, in the gate simulation of the
+sky130 level's sign-off. All twelve runs passed from every start in runs r10
+and r13.
 
 Limits of the proof
 -------------------

@@ -4,6 +4,217 @@ Galah-EC release notes
 
 .. sectnum::
 
+Release 1.1
+===========
+
+Release 1.1 is the sixteen-line echo canceller of release 1.0 with the same
+function, ports and port budgets, clocks, latency and throughput bounds and
+ten SRAM macros, rebuilt for area and power. It places 22% fewer cells and
+draws 35% less power at the workload than release 1.0. The figures in this
+section are those of run r13, a build of the RTL and flow of commit 541de67
+from synthesis through the ECO stage to GDS, followed by the sky130 level, the
+project's own scripts and the sign-off command. The release run, run r14, is
+``make signoff`` from a clean checkout of the release commit with an empty
+build folder, and it is recorded with the other runs.
+
+Changes
+-------
+
+The changes of release 1.1 and their reasons are listed below.
+
+.. list-table:: Changes since release 1.0
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Change
+     - Reason
+   * - First part of the recovery plan, items RC-1 to RC-11 (specification,
+       section 11): Brent-Kung carry trees, the core reset on its own buffer
+       tree, per-line and rarely loaded registers behind 296 clock gates
+       instead of hold multiplexers, shared incrementers, a serial update
+       term, bank writes that cannot change their word left disabled at the
+       macro, and clock-tree sink clusters of up to 100 um
+     - Release 1.0 placed 63,368 cells, 2.04 times the estimate, and drew
+       118.9 mW. Release 1.1 must place at most 50,000 cells and draw at
+       most 110 mW (specification, section 11.5).
+   * - ``res_data`` and ``res_line`` hold the last residual while
+       ``res_valid`` is low (interface, section 6.1)
+     - The residual data stages load only with a sample (RC-8). This is the
+       one change seen at the ports.
+   * - Outline of 3,050.4 by 1,908.9 um with 40 supply pins on each net,
+       derived by the rule of the specification, section 8.2
+     - The synthesized area of the frozen RTL fell to 702,378 um2 without
+       the ABC buffers, so the core shrinks at the same 1.6:1 and 52%.
+   * - The ECO stage sizes the cells of setup paths in its first round,
+       before the hold repair, and again in later rounds while setup misses
+       remain
+     - The routed database of run r13 read -0.102 ns of setup at the slow
+       corner with 9 misses before the ECO stage, and the hold repair alone
+       had added setup misses (run r12). The stage ended at +0.101 ns.
+   * - The ECO stage splits every clock net of a tree buffer with more than
+       8 loads into branches of at most 8 by position, each behind a copy of
+       the driver
+     - The tree builder left three roots with 32, 16 and 16 loads, over the
+       kit's default fanout limit of 8, which failed sign-off's electrical
+       check in run r12. The split adds 8 buffers.
+   * - The kit equivalence proof matches registers by RTL signal name, or by
+       the net on the Q pin for generated names, and reduces the miter by
+       signal correspondence on MiniSat before ``dprove``
+     - Synthesis gives generated names to different bits in the two kits,
+       and ``dprove`` alone did not end within 1,800 s on the netlists of
+       release 1.1. In run r13 the proof passed in 129 s, and a planted
+       fault failed on a counter-example in frame 1,035.
+   * - The IR check is fed at the strap crossings of the new outline, 1,000
+       points on each net
+     - The crossings of release 1.0 lie off the TopMetal1 pins of the
+       narrower outline, and the IR check stopped on them in run r12.
+
+Contents
+--------
+
+The release contains the items below. Every build result is rebuilt from the
+committed files by ``make``, so none of them is committed.
+
+.. list-table:: Release contents
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Content
+   * - RTL
+     - ``rtl/``, frozen at 3a75f18, with the kit wrappers of both kits
+   * - Specification and interface
+     - The specification with the recovery plan (section 11), and the
+       interface document
+   * - Reference model and testbench
+     - ``model/`` and ``tb/``, the testbench of release 1.0 as locked, with
+       its twelve runs
+   * - Constraints
+     - ``constraints/``, modes ``func`` and ``shift``, unchanged
+   * - Flow
+     - ``flow/``, from synthesis through the scripted ECO stage with its
+       setup sizing and clock-root split
+   * - Sign-off configuration
+     - ``signoff/``, with the locked limits, the strap crossings of the new
+       outline and the pending list
+   * - Own checks
+     - Scan shift, four-state reset check, targets, kit equivalence, view
+       check and mutant equivalence proofs in ``scripts/``
+   * - Hand-off views
+     - ``make views``: GDS, LEF, Liberty at three corners, netlists, SPEF and
+       SDC, from the ECO stage's routed database. The views of run r13
+       passed their check on all ten items.
+   * - Documents
+     - Integration notes, port record, design review and run records
+
+Not contained
+-------------
+
+The release does not contain the items below.
+
+* Metal density fill. The GDS holds filler cells but no metal fill, which is
+  left to the chip.
+* Liberty views of mode ``shift``. The views cover mode ``func`` with
+  ``scan_en`` and ``test_mode`` low.
+* A routed sky130 layout. The sky130 build is synthesized only, as the
+  specification requires.
+* Test patterns. The scan chains are checked by shift simulation only.
+* The second part of the recovery plan (below).
+
+Open items
+----------
+
+The items below are open in release 1.1, each with its figure. Run r13
+ended ``SIGNOFF OPEN`` on ``galah_ec`` with 27 checks passed and the mutants
+check open, so release 1.1 is not signed off while that check stays open.
+
+* The mutants check catches 24 of 30 mutants against at least 26, and 18 of
+  20 control mutants against at least 14. It stands in the sign-off pending
+  list with a reason that starts with 'tool:'. The check's own equivalence
+  proof gets 20 s of processor time on the whole design and decides none of
+  the six survivors, and the locked testbench cannot grow. The project's
+  proof script shows survivors 1 and 2 equivalent on their units, which
+  would give 26 of 30. Survivors 15, 25 and 26 stay undecided after 1,800 s,
+  and survivor 17 is a miss of the testbench (specification, section 10.3).
+* The gate simulation of a final sky130 netlist stands in the pending list
+  with a reason that starts with 'tool:', because the sky130 build is
+  synthesized only and the check asks for a routed database. The synthesized
+  sky130 netlist passes all twelve runs from every start, and the sky130
+  level ends ``SIGNOFF PARTIAL`` on this row, as in release 1.0.
+* The second part of the recovery plan, which keeps ``STEP``, the pass
+  numbers and the history positions in a spare word of the reference memory
+  (specification, section 11.4), is not taken, because the first part meets
+  both targets. Its prototype saved 1,006 synthesized cells, 457 flip-flops
+  and 45 clock gates, at about 0.4 mW more memory power.
+* The design review leaves row R3-2 open, since no run of the locked
+  testbench sweeps a ``STEP`` write across the decision point. Rows R3-9 and
+  R4-1 to R4-8 belong to the second part of the plan and stay with it.
+* The die area goal of the new outline is not in the locked limits, so
+  sign-off does not check the outline. The targets script holds it at
+  52.06% starting utilization and an aspect ratio of 1.6006.
+* The placed cell count is 49,562, 1.60 times the estimate of about 31,000
+  cells in the requirements.
+* Metal fill, Liberty views of mode ``shift`` and test patterns are left to
+  the chip, as listed above.
+
+Figures
+-------
+
+The figures of both releases are given below, from run r10 for release 1.0
+and run r13 for release 1.1. Power is that of the sign-off power check on the
+workload run (mode ``func``, typ_1p20V_25C), split into the check's own
+groups.
+
+.. list-table:: Release 1.0 against release 1.1
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Figure
+     - Release 1.0 (run r10)
+     - Release 1.1 (run r13)
+   * - Placed cells, macros and fill aside
+     - 63,368
+     - 49,562
+   * - Synthesized cells
+     - 55,289
+     - 40,901
+   * - Standard-cell area, placed (um2)
+     - 1,091,135
+     - 1,023,269
+   * - Die
+     - 3,100.8 x 1,942.9 um, 6.025 mm2
+     - 3,050.4 x 1,908.9 um, 5.823 mm2
+   * - Setup slack, ``func``, slow_1p08V_125C (ns)
+     - +0.110
+     - +0.101
+   * - Hold slack, fast_1p32V_m40C (ns)
+     - +0.094
+     - +0.084
+   * - Power at the workload (mW)
+     - 118.9
+     - 77.8
+   * - Macros (mW)
+     - 65.3
+     - 44.1
+   * - Flip-flops (mW)
+     - 26.4
+     - 14.1
+   * - Clock tree (mW)
+     - 16.4
+     - 13.5
+   * - Logic (mW)
+     - 10.7
+     - 6.1
+   * - Static drop at the strap crossings, ``VDD``
+     - 0.566 mV (0.047%)
+     - 0.409 mV (0.034%)
+   * - Static drop at the strap crossings, ``VSS``
+     - 0.481 mV (0.040%)
+     - 0.474 mV (0.040%)
+   * - Sign-off verdict of ``galah_ec``
+     - ``SIGNOFF PASS``
+     - ``SIGNOFF OPEN`` (mutants)
+
 Release 1.0
 ===========
 

@@ -1714,3 +1714,86 @@ least 2,821.96 um, that is while ``A_cells`` is at least 0.302 mm2, and the
 trial synthesis of the plan gives about 0.70 mm2, so the rows, their
 channels and the regions of section 8.4 keep their design and only the spare
 width at the row ends shrinks.
+
+The RTL of release 1.1 is frozen at commit 3a75f18, the RTL of the trial
+synthesis above, so that trial is also the synthesis of the release. Its
+area of 702,378 um2 without ABC buffers and the macros' 2,286,239 um2 give a
+core of 3,031.20 by 1,893.78 um (5.740 mm2) at 52.06% and 1.6006:1, and a
+die of 3,050.40 by 1,908.90 um (5.823 mm2). The die of release 1.0 was
+3,100.8 by 1,942.9 um (6.025 mm2).
+
+Results of release 1.1
+----------------------
+
+The first part of the plan meets both recovery targets, so the second part
+and the interval counts in the reference memory are not taken into release
+1.1. Their review rows (R3-9, R4-1 to R4-8) stay with the plan. The figures
+of release 1.1 below are those of run r13, the whole flow of commit 541de67
+at 8 threads from synthesis through the ECO stage and the sign-off command.
+
+.. list-table:: Release 1.1 against release 1.0
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Release 1.0 (run r10)
+     - Release 1.1 (run r13)
+   * - Placed cells
+     - 63,368
+     - 49,562
+   * - Synthesized cells
+     - 55,289
+     - 40,901
+   * - Standard-cell area, placed (um2)
+     - 1,091,135
+     - 1,023,269
+   * - Die
+     - 3,100.8 x 1,942.9 um, 6.025 mm2
+     - 3,050.4 x 1,908.9 um, 5.823 mm2
+   * - Setup slack, ``func``, slow (ns)
+     - +0.110
+     - +0.101
+   * - Hold slack, fast (ns)
+     - +0.094
+     - +0.084
+   * - Power at the workload (mW)
+     - 118.9
+     - 77.8
+   * - Static drop at the strap crossings, worst rail
+     - 0.047% (``VDD``)
+     - 0.040% (``VSS``)
+
+The sign-off power check splits the power of release 1.1 as below, on the
+same workload run, mode and corner as release 1.0.
+
+.. list-table:: Power at the workload by group (mW)
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Group
+     - Release 1.0 (run r10)
+     - Release 1.1 (run r13)
+   * - Macros
+     - 65.3
+     - 44.1
+   * - Flip-flops
+     - 26.4
+     - 14.1
+   * - Clock tree
+     - 16.4
+     - 13.5
+   * - Logic
+     - 10.7
+     - 6.1
+   * - Total
+     - 118.9
+     - 77.8
+
+The macros give the largest part of the saving, 21.2 mW, against the 15 mW
+that the plan expected from RC-5 over the workload run. The saving was not
+measured item by item. The placed cells of release 1.1 are
+30,062 logic cells, 8,391 flip-flops, 296 clock gates, 102 tie cells, 8,820
+repair buffers, 593 clock-tree buffers, 1,055 hold cells and 243 antenna
+diodes. The ECO stage splits the three clock-tree roots that the tree
+builder leaves over the fanout limit of 8 (up to 32 loads) into branches
+behind 8 further buffers.

@@ -173,6 +173,26 @@ marks a figure that the run did not reach.
      - 0
      - 49,085 routed
      - ---
+   * - r12
+     - 3a75f18
+     - ECO on r11e, sign-off
+     - +0.103
+     - 0
+     - +0.083
+     - 0
+     - 0
+     - 49,545
+     - ---
+   * - r13
+     - 3a75f18
+     - GDS, ECO, whole sign-off
+     - +0.101
+     - 0
+     - +0.084
+     - 0
+     - 0
+     - 49,562
+     - 1,023,269
 
 Rows r11a to r11d are trials of uncommitted working trees on the way to
 release 1.1. Their cells are placed cells unless marked.
@@ -199,5 +219,11 @@ The records below describe the runs that decided something.
 * ``r10_views.rst``: the hand-off views of r10's database and their check.
 * ``r11_recovery_trials.rst``: placement trials of the recovery plan of
   release 1.1, the timing of the Brent-Kung trees and the cell count by class.
+* ``r12_eco_signoff.rst``: the ECO stage with setup sizing on r11e, and the
+  first sign-off of release 1.1 (clock roots over the fanout limit, IR
+  sources of the old outline).
+* ``r13_record_run.rst``: the whole flow of release 1.1 at 8 threads with the
+  clock-root split, whose figures ``runs/signoff.csv`` records.
 * ``kit_equivalence_limit.rst``: the kit equivalence script fails when its
-  proof time limit runs out, shown on a planted fault.
+  proof time limit runs out, shown on a planted fault, and the proof of
+  release 1.1 by signal correspondence with its planted fault.

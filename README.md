@@ -10,79 +10,68 @@ flat in IHP SG13G2 at 100 MHz with ten SRAM macros (eight 1024x32 two-port
 coefficient banks, a 256x64 reference history and a 512x32 statistics
 memory), and the same RTL is synthesized for sky130.
 
-![Layout of run r10, the ECO stage's routed database](runs/galah_ec_layout.png)
+![Layout of run r13, the ECO stage's routed database of release 1.1](runs/galah_ec_layout.png)
 
-**Status: signed off.** `make signoff` from a clean checkout of commit 783ada8
-(run r10, RTL frozen at de6f3e9) gave SIGNOFF PASS on `galah_ec` with every
-check run, and the sky130 level and the project's own scripts passed as
-configured. One row stands in `signoff/pending`, for the sky130 level's
-final-netlist gate simulation (below).
-
-## Main on the way to release 1.1
-
-Main holds the area and power recovery of release 1.1, which is not yet
-signed off. The figures in the table below and the verdict above belong to
-release 1.0 (commit 69525c6, run r10), which stays buildable from its commit.
-Release 1.1 keeps the function, ports, clocks, latency and memories, and
-targets at most 50,000 placed cells and at most 110 mW at the workload
-(specification, section 11). The plan and its review are in the
-specification and in `doc/design_review.rst` (rows R3-1 to R3-12 for the
-first part, R4-1 to R4-8 for the second).
-
-The first part of the plan has landed in the RTL and flow (commit 3a75f18).
-Its trial synthesis gives 40,901 cells (1.0: 55,289), its trial placement
-45,419 cells with the placement target met, and its trial route 49,085 cells
-with no router violation (run r11e, `runs/r11_recovery_trials.rst`). It has
-not been through the ECO stage or the sign-off command. Open for
-release 1.1: the second part of the plan (interval counts, `STEP`, pass
-numbers and history positions in spare words of the reference memory) and
-its RTL, the review rows that stand open, RTL freeze, the new outline in the
-limits, the mutants check (24 of 30 caught by the locked testbench, listed
-in `signoff/pending` with each survivor read), the mutant proofs of the new
-RTL, the ECO stage, sign-off timing, power and IR drop, and the release run.
-CI (`.ci/run` in a clean clone of 3a75f18 with an empty HOME) passed in
-24.4 minutes while a layout ran beside it. `scripts/targets.tcl` now holds the
-placed-cell target of release 1.1.
-
-A fault of `scripts/mutant_equivalence.sh` was found while the plan's units
-were proved: it runs `opt_clean` before it exposes the compared SRAM pins,
-which removes logic that feeds only those pins, so its proofs on release
-1.0 did not compare the SRAM address and data pins of the statistics and
-coefficient memories. The script is not yet fixed, and its cases still name
-lines of release 1.0's RTL, so it fails on main.
+**Status.** Release 1.0 (commit 69525c6, run r10) is signed off: SIGNOFF
+PASS on `galah_ec`. Release 1.1, the area and power recovery on main, is not
+signed off. The whole `make signoff` chain of its design inputs (commit
+541de67, run r13) gives SIGNOFF OPEN: every check of the IHP level passes
+except the mutants check, which stands in `signoff/pending` with a reason
+that starts with 'tool:' (below). The sky130 level and the project's own
+scripts pass as configured. The release run, `make signoff` in a clean
+checkout of commit 72cbd4b with an empty build folder, is run r14.
 
 ## Targets
 
-The table holds each target of the specification against its measured value.
-Every figure comes from run r10 unless another source is named.
+The table holds each target of the specification with the figures of both
+releases. Release 1.0 figures come from run r10 (`make signoff` of commit
+783ada8, RTL frozen at de6f3e9) and release 1.1 figures from run r13 (the
+`make signoff` chain of commit 541de67, RTL frozen at 3a75f18), unless
+another source is named.
 
-| Target | Specification | Measured | Source |
-|---|---|---|---|
-| Core clock, slow corner, 5% OCV, 0.3 ns uncertainty | 100 MHz | setup +0.110 ns (func) | sign-off slack |
-| Fabric clock and scan shift | 50 MHz, 25 MHz | met in both modes | sign-off slack |
-| Hold, slow, typical and fast, 50 ps uncertainty | no violation | worst +0.094 ns | sign-off slack |
-| Port budgets against the mean clock arrival | as specified | met | sign-off sdc and slack |
-| Slew, capacitance and fanout | kit and macro limits | no miss | sign-off electrical |
-| Received sample to residual | at most 4 cycles | 4 cycles at every frame phase | bench `latency` |
-| Throughput | one sample per line every 256 cycles | 256 cycles | bench `workload` |
-| Burst flag to blocked coefficient writes | within 3 cycles | 2 cycles, held by an assertion at every lane's write port | bench |
-| Pass-through register stages | exactly two | two on all 74 bits | `scripts/targets.tcl` |
-| Outline | 1.6:1, 52% starting utilization | 1.5985, 51.98% | `scripts/targets.tcl` |
-| Die area | 5.99 to 6.06 mm2 | 6.025 mm2 | sign-off goals |
-| Pin sides and layers | as specified | met | `flow/check_floorplan.tcl`, sign-off routing |
-| Static IR drop per rail | 3% (block's share 1%) | VDD 0.047%, VSS 0.040% fed at the chip's strap crossings | sign-off ir |
-| Power at the workload | (recorded) | 118.9 mW | sign-off power |
-| Cells, synthesized | estimate about 31,000; corrected plan 55,300 | 55,289 | sign-off size |
-| Cells, placed | estimate about 31,000; corrected plan 62,600, at most 65,700 | 63,368 | `scripts/targets.tcl` |
-| sky130 netlist under the same testbench | pass | 12 of 12 runs from every start (synthesized netlist) | sky130 level, gatesim |
-| sky130 and IHP netlists equal outside the wrappers | proved | proved, 8,390 registers | `scripts/kit_equivalence.sh` |
-| DRC and LVS with the kit's decks | clean | 0 violations (the kit's extra rules left out); LVS match | sign-off drc, lvs |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, every check run | `make signoff` |
+| Target | Specification | Release 1.0 (r10) | Release 1.1 (r13) | Source |
+|---|---|---|---|---|
+| Placed cells | 1.1: at most 50,000 | 63,368 | 49,562 | `scripts/targets.tcl` |
+| Power at the workload | 1.1: at most 110 mW | 118.9 mW | 77.8 mW | sign-off power |
+| Power by group: macros, flip-flops, clock tree, logic | (reported) | 65.3, 26.4, 16.4, 10.7 mW | 44.1, 14.1, 13.5, 6.1 mW | sign-off power |
+| Cells, synthesized | reported by unit (specification, section 11) | 55,289 | 40,901 | sign-off size |
+| Core clock, slow corner, 5% OCV, 0.3 ns uncertainty | 100 MHz | setup +0.110 ns (func) | setup +0.101 ns (func) | sign-off slack |
+| Fabric clock and scan shift | 50 MHz, 25 MHz | met in both modes | met in both modes (shift +5.26 ns) | sign-off slack |
+| Hold, slow, typical and fast, 50 ps uncertainty | no violation | worst +0.094 ns | worst +0.084 ns | sign-off slack |
+| Port budgets against the mean clock arrival | as specified | met | met | sign-off sdc and slack |
+| Slew, capacitance and fanout | kit and macro limits | no miss | no miss (worst fanout 6) | sign-off electrical |
+| Received sample to residual | at most 4 cycles | 4 cycles | 4 cycles | bench `latency` |
+| Throughput | one sample per line every 256 cycles | 256 cycles | 256 cycles | bench `workload` |
+| Burst flag to blocked coefficient writes | within 3 cycles | 2 cycles, by assertion | 2 cycles, by assertion | bench |
+| Pass-through register stages | exactly two | two on all 74 bits | two on all 74 bits | `scripts/targets.tcl` |
+| Outline | 1.6:1, 52% starting utilization | 1.5985, 51.98% | 1.6006, 52.06% | `scripts/targets.tcl` |
+| Die area | 1.0: 5.99 to 6.06 mm2; 1.1: from the new synthesis | 6.025 mm2 | 5.823 mm2 (3,050.4 x 1,908.9 um) | sign-off goals, specification section 11 |
+| Static IR drop per rail at the strap crossings | 3% (block's share 1%) | VDD 0.047%, VSS 0.040% | VDD 0.034%, VSS 0.040% | sign-off ir |
+| sky130 netlist under the same testbench | pass | 12 of 12 runs from every start | 12 of 12 runs from every start | sky130 level, gatesim |
+| sky130 and IHP netlists equal outside the wrappers | proved | proved, 8,390 registers | proved, 8,394 registers | `scripts/kit_equivalence.sh` |
+| Coverage | 90% of lines and branches | 99.6%, 98.2% | 99.8%, 98.4% | sign-off coverage |
+| Mutants | 85% of 30, 70% of 20 control | 27 of 30, 19 of 20 | 24 of 30 (open), 18 of 20 | sign-off mutants |
+| DRC and LVS with the kit's decks | clean | 0 violations; LVS match | 0 violations; LVS match | sign-off drc, lvs |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF OPEN (mutants) | `make signoff` |
 
-Run r10 is `make signoff` in a clean clone of commit 783ada8 with an empty
-build folder. Its record is `runs/r10_final_signoff.rst`, and the run table
-is `runs/README.rst`. The figures that the sign-off command records are in
-`runs/signoff.csv`.
+Run records are in `runs/` (`runs/r10_final_signoff.rst`,
+`runs/r13_record_run.rst`), and the run table is `runs/README.rst`. The
+figures that the sign-off command records are in `runs/signoff.csv`, written
+by run r13.
+
+## Release 1.1
+
+Release 1.1 keeps the function, ports, clocks, latency and macros of release
+1.0 and changes how the design holds its state (specification, section 11).
+Per-line state sits in clock-gated banks instead of behind hold
+multiplexers, adders use Brent-Kung carry trees, arithmetic that a unit uses
+rarely is shared, the core reset has its own buffer tree, and a bank write
+that cannot change its word leaves the macro's port disabled. The RTL froze
+at commit 3a75f18 with the first part of the recovery plan. The second part
+(state in spare words of the reference memory) is not taken, since the first
+part meets both targets. The ECO stage sizes setup paths and splits
+clock-tree roots over the fanout limit. The review of the plan is in
+`doc/design_review.rst` (rows R3-1 to R3-12 and R4-1 to R4-8).
 
 ## Release 1.0
 
@@ -99,35 +88,41 @@ runs. The release notes list what the release contains and what it does not.
 
 ## What is closed and what is open
 
-Closed: the specification and interface, the reference model and its
-convergence (about 63 dB of echo return loss enhancement), the testbench
-(twelve runs, every scenario reached for every seed tried; 27 of 30 mutants
-and 19 of 20 control mutants caught; 99.6% of lines and 98.2% of branches
-covered; gate-level simulation of the final netlist from every start), the
-layout with the ECO stage, timing in both modes at three corners, the
-electrical limits, DRC and LVS, power and IR drop, the sky130 build and its
-equivalence to the IHP netlist, and the hand-off views. The RTL is frozen at
-de6f3e9.
+Closed in release 1.1: the recovery plan's first part and its review rows
+that the RTL covers, RTL freeze (3a75f18), both recovery targets (49,562
+placed cells, 77.8 mW), the outline at 1.6:1 and 52% with the macro rows of
+release 1.0, timing in both modes at three corners, the electrical limits,
+DRC and LVS, power and IR drop on the new outline, the sky130 build and its
+equivalence to the IHP netlist, the scan shift and four-state checks, and
+coverage (99.8% of lines, 98.4% of branches).
 
 Open:
 
-- Surviving mutant 23 (the scheduler's write-group decode): no run kills
-  it, and its equivalence proof (`scripts/mutant_equivalence.sh`) stayed
-  undecided after 1,500 s, so that script fails while it stands
-  (specification, section 10.3). The sign-off mutants check passes at 27 of
-  30 and 19 of 20.
-- The specification was changed after RTL freeze: the freeze end takes the
-  burst flag sampled at edge t+3, as the frozen RTL does (specification,
-  sections 5.2 and 10.4). The requirements do not fix that edge.
+- The sign-off mutants check: the locked testbench catches 24 of 30 mutants
+  (at least 26) and 18 of 20 control mutants. The check gives its proof 20 s
+  of processor time on the whole design and decides none of the six
+  survivors. `scripts/mutant_equivalence.sh` proves survivors 1 and 2
+  equivalent on their units, which would give 26 of 30, while 15, 25 and 26
+  stay undecided after 1,800 s and 17 is a miss of the testbench, which
+  cannot grow during this release (specification, section 10.3). The row
+  stands in `signoff/pending` with a reason that starts with 'tool:', so
+  release 1.1 is not signed off. `scripts/mutant_equivalence.sh` fails while
+  undecided cases stand.
 - The sky130 level's gate simulation of a final netlist is listed in
   `signoff/pending` with a reason that starts with 'tool:': the sky130 build
   is synthesized only, and the check asks for a routed database. The
   synthesized netlist passes all twelve runs from every start.
-- Placed cells: 63,368, 2.04 times the requirements' estimate of about
-  31,000. The plan was corrected to the measured design (specification,
-  section 8.1) and the count is within its ceiling of 65,700.
+- Review row R3-2 (a `STEP` write across the decision point) has no run,
+  since the locked testbench sweeps no such write. Rows R3-9 and R4-1 to
+  R4-8 belong to the second part of the plan, which is not taken.
+- The new outline is not yet in the locked limits, which leave the die area
+  out until this release.
+- Placed cells stay 1.60 times the requirements' estimate of about 31,000.
 - Left to the chip: metal density fill, Liberty views of mode `shift`, and
   test patterns (the chains are checked by shift simulation only).
+
+Release 1.0 stays as released, with the open items that its release notes
+list.
 
 ## Layout of the repository
 
@@ -147,7 +142,8 @@ Open:
 The project needs the installed `signoff` command, which is its sign-off,
 OpenROAD-flow-scripts in `$FLOW_HOME`, Yosys with `read_slang`, OpenROAD,
 Verilator, Icarus Verilog, KLayout and the IHP SG13G2 and sky130 kits in
-`$PDK_ROOT`.
+`$PDK_ROOT`. `scripts/layout_picture.sh` uses ImageMagick's `convert` to
+reduce the flow's report image to the layout picture.
 
 ## Use
 
