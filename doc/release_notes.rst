@@ -14,8 +14,13 @@ draws 35% less power at the workload than release 1.0. The figures in this
 section are those of run r13, a build of the RTL and flow of commit 541de67
 from synthesis through the ECO stage to GDS, followed by the sky130 level, the
 project's own scripts and the sign-off command. The release run, run r14, is
-``make signoff`` from a clean checkout of the release commit with an empty
-build folder, and it is recorded with the other runs.
+``make signoff`` from a clean checkout of commit 72cbd4b with an empty build
+folder. It ended ``SIGNOFF OPEN`` on ``galah_ec`` with only the mutants check
+open, its record check passed on every recorded figure, and it built the
+same databases and netlists as run r13 byte for byte (the GDS and SPEF apart
+from their dates), and the same LEF, Liberty, netlist and SDC views. Release 1.1 is declared on the commit that adds the
+record of run r14. Its design inputs are those of commit 541de67, and
+continuous integration passed on 72cbd4b.
 
 Changes
 -------
@@ -124,9 +129,10 @@ The release does not contain the items below.
 Open items
 ----------
 
-The items below are open in release 1.1, each with its figure. Run r13
-ended ``SIGNOFF OPEN`` on ``galah_ec`` with 27 checks passed and the mutants
-check open, so release 1.1 is not signed off while that check stays open.
+The items below are open in release 1.1, each with its figure. Runs r13 and
+r14 ended ``SIGNOFF OPEN`` on ``galah_ec`` with the mutants check open and
+every other check passed (27 and 28, since r14 also ran the record check),
+so release 1.1 is not signed off while that check stays open.
 
 * The mutants check catches 24 of 30 mutants against at least 26, and 18 of
   20 control mutants against at least 14. It stands in the sign-off pending

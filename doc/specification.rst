@@ -1169,9 +1169,11 @@ Release 1.0 caught 27 of 30 and 19 of 20 with the same testbench.
        (``ec_sum.sv`` line 151)
      - ``ec_sum``
      - undecided at 1,800 s. Within the sum unit alone a difference is
-       expected. In the block the first pass after the sweep carries number
-       0 and an estimate of 0, so the stale flag is expected to select the
-       same value. This is reasoning, not a proof.
+       expected, and a separate ABC run on the case's miter (``&scorr -c -C
+       100000``, then ``dprove``) found one in frame 21 after 101 s, with the
+       unit's inputs free. In the block the first pass after the sweep
+       carries number 0 and an estimate of 0, so the stale flag is expected
+       to select the same value. This is reasoning, not a proof.
    * - 26
      - ``write_group[0]`` stuck at 0 in ``bc_wr_first`` (``ec_sched.sv`` line
        513)
@@ -1191,7 +1193,9 @@ Release 1.0 caught 27 of 30 and 19 of 20 with the same testbench.
      - undecided at 1,800 s. It takes the cleared ``rx_ready`` inside the
        reset.
 
-With the proofs of draws 1 and 2 the check would catch 26 of 30. The mutants
+The same ABC sequence left draws 15 and 26 and control mutant 111
+undecided (160 s, 612 s and 127 s before ``dprove`` gave up). With the proofs
+of draws 1 and 2 the check would catch 26 of 30. The mutants
 check therefore stands in ``signoff/pending`` with these reasons, and the
 testbench stays as locked.
 

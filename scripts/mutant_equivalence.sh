@@ -130,16 +130,18 @@ run_proof() {
   fi
 
   # ABC's combined flow first, then signal correspondence and
-  # property-directed reachability for what it leaves undecided
-  timeout 300 yosys-abc -c "read_aiger $dir/miter.aig; print_stats; dprove" >"$dir/abc.log" 2>&1
+  # property-directed reachability for what it leaves undecided. ABC runs in
+  # the case's folder, because dprove writes its unsolved miter (sm01.aig)
+  # into the working folder.
+  (cd "$dir" && timeout 300 yosys-abc -c "read_aiger miter.aig; print_stats; dprove" >abc.log 2>&1)
   if grep -qi 'Networks are equivalent' "$dir/abc.log"; then
     verdict=equivalent
   elif grep -q 'was asserted in frame' "$dir/abc.log"; then
     verdict=differs
   else
-    timeout $((seconds + 60)) yosys-abc -c \
-      "read_aiger $dir/miter.aig; &get; &scl; &lcorr; &scorr; &put; print_stats; pdr -T $seconds" \
-      >>"$dir/abc.log" 2>&1
+    (cd "$dir" && timeout $((seconds + 60)) yosys-abc -c \
+      "read_aiger miter.aig; &get; &scl; &lcorr; &scorr; &put; print_stats; pdr -T $seconds" \
+      >>abc.log 2>&1)
     if grep -q '^Property proved' "$dir/abc.log"; then
       verdict=equivalent
     elif grep -q 'was asserted in frame' "$dir/abc.log"; then

@@ -10,26 +10,28 @@ flat in IHP SG13G2 at 100 MHz with ten SRAM macros (eight 1024x32 two-port
 coefficient banks, a 256x64 reference history and a 512x32 statistics
 memory), and the same RTL is synthesized for sky130.
 
-![Layout of run r13, the ECO stage's routed database of release 1.1](runs/galah_ec_layout.png)
+![Layout of run r14, the ECO stage's routed database of release 1.1](runs/galah_ec_layout.png)
 
 **Status.** Release 1.0 (commit 69525c6, run r10) is signed off: SIGNOFF
-PASS on `galah_ec`. Release 1.1, the area and power recovery on main, is not
-signed off. The whole `make signoff` chain of its design inputs (commit
-541de67, run r13) gives SIGNOFF OPEN: every check of the IHP level passes
-except the mutants check, which stands in `signoff/pending` with a reason
-that starts with 'tool:' (below). The sky130 level and the project's own
-scripts pass as configured. The release run, `make signoff` in a clean
-checkout of commit 72cbd4b with an empty build folder, is run r14.
+PASS on `galah_ec`. Release 1.1, the area and power recovery, is declared on
+the commit that adds its release run record, and it is not signed off.
+Run r14, `make signoff` in a clean clone of commit 72cbd4b with an empty
+build folder, gave SIGNOFF OPEN: every check of the IHP level passed except
+the mutants check, which stands in `signoff/pending` with a reason that
+starts with 'tool:' (below). The sky130 level and the project's own scripts
+passed as configured. Both recovery targets are met.
 
 ## Targets
 
 The table holds each target of the specification with the figures of both
 releases. Release 1.0 figures come from run r10 (`make signoff` of commit
-783ada8, RTL frozen at de6f3e9) and release 1.1 figures from run r13 (the
-`make signoff` chain of commit 541de67, RTL frozen at 3a75f18), unless
-another source is named.
+783ada8, RTL frozen at de6f3e9) and release 1.1 figures from run r14
+(`make signoff` of commit 72cbd4b, RTL frozen at 3a75f18), unless another
+source is named. Run r13, the record run of the same design inputs, built
+the same databases and netlists byte for byte (the GDS and SPEF differ only
+in their dates), so the documents that name r13 give the figures of r14.
 
-| Target | Specification | Release 1.0 (r10) | Release 1.1 (r13) | Source |
+| Target | Specification | Release 1.0 (r10) | Release 1.1 (r14) | Source |
 |---|---|---|---|---|
 | Placed cells | 1.1: at most 50,000 | 63,368 | 49,562 | `scripts/targets.tcl` |
 | Power at the workload | 1.1: at most 110 mW | 118.9 mW | 77.8 mW | sign-off power |
@@ -55,9 +57,10 @@ another source is named.
 | Sign-off | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF OPEN (mutants) | `make signoff` |
 
 Run records are in `runs/` (`runs/r10_final_signoff.rst`,
-`runs/r13_record_run.rst`), and the run table is `runs/README.rst`. The
+`runs/r13_record_run.rst`, `runs/r14_release_run.rst`, and the views of r14
+in `runs/r14_views.rst`), and the run table is `runs/README.rst`. The
 figures that the sign-off command records are in `runs/signoff.csv`, written
-by run r13.
+by run r13, and r14's record check passed on all 17 of them.
 
 ## Release 1.1
 
@@ -72,6 +75,15 @@ at commit 3a75f18 with the first part of the recovery plan. The second part
 part meets both targets. The ECO stage sizes setup paths and splits
 clock-tree roots over the fanout limit. The review of the plan is in
 `doc/design_review.rst` (rows R3-1 to R3-12 and R4-1 to R4-8).
+
+The design inputs of release 1.1 are those of commit 541de67. Commit
+72cbd4b adds the record of run r13, and later commits add only documents,
+run records, the layout picture and its script, and a fix of
+`scripts/mutant_equivalence.sh` (ABC now writes its unsolved miter into
+each case's folder), none of which `make signoff` reads. Continuous
+integration (`.ci/run`) passed in a clean clone of 72cbd4b with an empty
+HOME in 787 s. The release notes (`doc/release_notes.rst`) list what the
+release contains and what it does not.
 
 ## Release 1.0
 
