@@ -82,7 +82,8 @@ run records, the layout picture and its script, and a fix of
 `scripts/mutant_equivalence.sh` (ABC now writes its unsolved miter into
 each case's folder), none of which `make signoff` reads. Continuous
 integration (`.ci/run`) passed in a clean clone of 72cbd4b with an empty
-HOME in 787 s. The release notes (`doc/release_notes.rst`) list what the
+HOME in 787 s, and in a clean clone of 8cf6f4d, the commit that adds the
+release run record, in 650 s. The release notes (`doc/release_notes.rst`) list what the
 release contains and what it does not.
 
 ## Release 1.0
