@@ -993,6 +993,13 @@ which measured a line period of 256 cycles and a latency of 4 cycles. The
 longest runs, ``core_reset`` and ``limits``, take 4 to 6 s of wall time on the
 IHP RTL and about 7 s on the sky130 RTL, with four runs side by side.
 
+The design check of the sign-off command allows a bench twelve runs, so
+release 1.1.1 adds its tests as later parts of existing runs. A part starts
+with both resets, and the end checks of the run (model mismatches, bench
+checks, at least one residual) are made at the end of every part. A run
+passes only when every part has passed. Each part can also be run alone with
+``+test=NAME``, which the sign-off runs do not use.
+
 .. list-table:: Testbench runs
    :header-rows: 1
    :widths: 18 62 20
@@ -1005,7 +1012,9 @@ IHP RTL and about 7 s on the sky130 RTL, with four runs side by side.
        tap group and the history wrap are used
      - pass
    * - ``drift``
-     - Sample phase drifting through a whole frame
+     - Sample phase drifting through a whole frame; then ``ref_meet``,
+       reference samples of lines 0 and 7 at every offset from ``D - 16`` to
+       ``D + 39``, so a write meets each read of the line's history
      - pass
    * - ``decision``
      - Reference and received samples just before and after a decision point
@@ -1014,7 +1023,11 @@ IHP RTL and about 7 s on the sky130 RTL, with four runs side by side.
      - Received samples at every slot offset
      - pass
    * - ``fabric_reset``
-     - Fabric reset alone in mid-transfer, access in the first cycle after it
+     - Fabric reset alone in mid-transfer, access in the first cycle after it;
+       then ``reset_traffic``, core and fabric resets at each edge around an
+       acceptance on lines 7 and 12 with estimates waiting, a received sample
+       and an AHB-Lite access in the first cycle after each release, and a
+       reset pulse in test mode
      - pass
    * - ``core_reset``
      - Core reset alone in mid-traffic and at each cycle of a read, access in
@@ -1022,13 +1035,20 @@ IHP RTL and about 7 s on the sky130 RTL, with four runs side by side.
      - pass
    * - ``checkpoint``
      - Ring wrapping, events before the first checkpoint and after the interval
-       is rewritten, ``CKPT_INTERVAL`` writes swept across a decision point
+       is rewritten, ``CKPT_INTERVAL`` writes swept across a decision point;
+       then ``step_race``, ``STEP`` writes swept across a decision point at
+       both fabric-clock parities
      - pass
    * - ``burst``
-     - Burst flags at every cycle of a pass, in checkpoint and restore passes
+     - Burst flags at every cycle of a pass, in checkpoint and restore passes;
+       then ``burst_groups``, a flag at the write edge of each of the sixteen
+       tap groups in checkpoint, adapting and restore passes, with
+       ``LINE_STATE`` read after each trial
      - pass
    * - ``impulse``
-     - Impulses with rollback, warm-up, hold-off and the maximum freeze length
+     - Impulses with rollback, warm-up, hold-off and the maximum freeze length;
+       then ``guard_power``, squares one power step on either side of the
+       threshold at small powers on lines 5 and 13
      - pass
    * - ``stats``
      - Histograms and counts, accesses that meet an increment, events on many
@@ -1317,6 +1337,88 @@ reset, the sky130 netlist under the same testbench, the equivalence of the
 sky130 and IHP netlists outside the wrappers, and the targets that the command
 does not measure: utilization, keep-outs, pin sides, macro orientation,
 chains, routing layers, the macro clock offset and the cell count by class.
+
+Tests of release 1.1.1
+----------------------
+
+Release 1.1.1 adds five parts to the testbench. Each was written from the
+section named below and checks what that section states. Each was run once
+against a hand edit of the RTL in a scratch copy (the mutant that led to it,
+or for ``step_race`` a fault of the kind that review row R3-2 names), and the
+edit was then reverted. The table gives the result of each edit.
+
+.. list-table:: Parts added in release 1.1.1
+   :header-rows: 1
+   :widths: 15 12 18 27 28
+
+   * - Part
+     - Run
+     - Section
+     - Hand edit
+     - Result with the edit
+   * - ``guard_power``
+     - ``impulse``
+     - 5.2
+     - bit 0 of the selected power inverted for line 13 (draw 17)
+     - fails: the residual of edge 5676 on line 13 is not an impulse where
+       the model gives one, and line 13's impulse count reads 2 for 3
+   * - ``burst_groups``
+     - ``burst``
+     - 4, 5
+     - group 1 decoded as the first write group (draw 26)
+     - passes, see the table of surviving mutants
+   * - ``reset_traffic``
+     - ``fabric_reset``
+     - 7.3
+     - ``held`` of line 7 entry 0 never reset (draw 25); ``in_valid`` never
+       reset (control 111)
+     - draw 25 passes, see below; control 111 fails in the test-mode trial
+       (``res_valid 1, expected 0`` at edge 36995)
+   * - ``step_race``
+     - ``checkpoint``
+     - 3.1
+     - ``STEP`` copied at *D* through one more register; the digit rows read
+       the live ``STEP`` instead of the copy
+     - both fail: the first on the race line, the second with a residual that
+       is neither the old nor the new ``STEP``'s
+   * - ``ref_meet``
+     - ``drift``
+     - 6
+     - read enable of the reference SRAM held high (draw 15)
+     - passes, see the table of surviving mutants
+
+The part ``guard_power`` silences the echo of lines 5 and 13 and sets
+``STEP`` 0, ``THR_RATIO`` 255 and ``THR_FLOOR`` 49, so each residual is its
+planned sample. In each trial the power decays to 0, rises with one to three
+squares of 25, 36 or 49, and is then tested by the smallest square above
+255 times the power or the largest square not above it. At that ratio the
+squares up to 127 squared lie less than one ratio apart, so a power one step
+off moves the threshold past the test square. The part requires three
+impulses above and three non-impulses below on each line, and checks the
+model's power after every residual against its own plan.
+
+The part ``step_race`` sweeps ``STEP`` writes on line 6 from ``D - 12`` to
+``D + 3`` at both fabric-clock parities, beside a ``CKPT_INTERVAL`` write at
+the same offset. The residual of the pass at *D* must equal the prediction
+of the old or of the new ``STEP``, never a mix, and the last address phase
+that reaches the pass at *D* must be the same for both registers. The run
+printed the following line for seeds 1 to 10.
+
+``STEP race: last address phase at D -7 for the new STEP at D, at D -7 for CKPT_INTERVAL 1 at D``
+
+The part ``reset_traffic`` applies the core reset so that it is first sampled
+at each edge from ``t - 1`` to ``t + 4`` around the acceptance *t* of a
+sample of line 7 or 12, and the fabric reset at the same offsets. Every
+trial had estimates of its line waiting in the sum unit, and one on each line
+had the sample in the input stage. A sample offered in the first cycle after
+a core reset must be refused, and an access in the first fabric cycle after
+it must get ERROR. After a fabric reset the first access must be answered
+OKAY after at least four wait states and a sample of line 10 must be taken in
+the first core cycle. One more trial on each line pulses ``rst_n`` low for
+2 ns between two clock edges with ``test_mode`` high, where the synchronizer
+is bypassed, and requires that the sample accepted just before the pulse
+gives no residual. The release edge with ``test_mode`` high is the one that
+the bypassed synchronizer gives, two edges before edge S.
 
 Area and power recovery
 =======================
