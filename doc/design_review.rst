@@ -250,9 +250,10 @@ step that release 1.1 does not take.
      - medium
      - None needed in the RTL: the scheduler copies ``STEP`` at *D* and the
        kept residual after ``D + 2`` and builds the term from the copies.
-       Section 3.1 now gives these edges. The locked bench sweeps no ``STEP``
-       write across *D*.
-     - decision, checkpoint (pass); no run sweeps ``STEP`` writes (open)
+       Section 3.1 now gives these edges. Since release 1.1.1 the part
+       ``step_race`` of run ``checkpoint`` sweeps ``STEP`` writes across *D*
+       at both fabric-clock parities (specification, section 10.6).
+     - decision, checkpoint with its part step_race (pass)
    * - R3-3
      - The outcome of a ``CKPT_INTERVAL`` clear or an event at the edge at
        which a checkpoint pass ends was not specified, and the gated rewrite

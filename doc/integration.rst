@@ -452,11 +452,12 @@ period.
 Open items
 ==========
 
-The items below are open in release 1.1. The first two stand in the sign-off
-pending list with a reason that starts with 'tool:'. Run r13 ended
-``SIGNOFF OPEN`` on the IHP level with the mutants check as its only open
-check, so release 1.1 is not signed off while that row stands. The sky130
-level ended ``SIGNOFF PARTIAL`` on its row, as in release 1.0.
+The items below are open in release 1.1.1. The mutants check and the sky130
+final gate simulation stand in the sign-off pending list, the second with a
+reason that starts with 'tool:'. Run r15 ended ``SIGNOFF OPEN`` on the IHP
+level with the mutants check as its only open check, so release 1.1.1 is not
+signed off while that row stands. The sky130 level ended ``SIGNOFF PARTIAL``
+on its row, as in release 1.0.
 
 .. list-table:: Open items
    :header-rows: 1
@@ -465,17 +466,17 @@ level ended ``SIGNOFF PARTIAL`` on its row, as in release 1.0.
    * - Item
      - State
    * - Mutants check
-     - Open. The check catches 24 of 30 mutants against at least 26, and 18
-       of 20 control mutants against at least 14. Its own equivalence proof
-       gets 20 s of processor time on the whole design and decides none of
-       the six survivors, and the testbench is locked.
+     - Open. With the testbench of release 1.1.1 the check catches 25 of 30
+       mutants against at least 26, and 19 of 20 control mutants against at
+       least 14. Its own equivalence proof decides none of the five
+       survivors on the whole design.
    * - Surviving mutants
-     - Of the six survivors (specification, section 10.3), draws 1 and 2 are
-       proved equivalent on their units by the project's proof script, which
-       would give 26 of 30. Draws 15, 25 and 26 stay undecided after
-       1,800 s, and draw 17 (bit 0 of the selected power of line 13) is a
-       miss of the testbench. Of the control survivors, draw 105 is proved
-       equivalent and draw 111 stays undecided.
+     - Of the five survivors (specification, section 10.3), draws 1 and 2 are
+       proved equivalent on their units by the project's proof script. Draws
+       15, 25 and 26 are argued equivalent at the block's ports, and the
+       parts written for them drove each case without a difference, but no
+       proof has decided them. Of the control survivors, draw 105 is proved
+       equivalent.
    * - sky130 final gate simulation
      - The check asks for a routed database to write a final netlist, and
        the sky130 build is synthesized only. The synthesized sky130 netlist

@@ -4,6 +4,113 @@ Galah-EC release notes
 
 .. sectnum::
 
+Release 1.1.1
+=============
+
+Release 1.1.1 is release 1.1 with a testbench that has grown. Its RTL,
+constraints, flow, ECO stage and sign-off configuration are those of commit
+541de67, so its layout is that of release 1.1. The testbench of release 1.1
+was locked so that the new RTL was judged by the bench that signed off
+release 1.0. That lock is lifted, and the bench now drives the cases that the
+survivors of the mutants check pointed to. The outline of release 1.1 joins
+the locked limits as a goal on the die area (5.79 to 5.86 mm2).
+
+Changes
+-------
+
+The changes of release 1.1.1 and their reasons are listed below.
+
+.. list-table:: Changes since release 1.1
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Change
+     - Reason
+   * - A run may have later parts, each started with both resets and ended
+       with the run's own end checks
+     - The design check of the sign-off command allows twelve runs, so the
+       new tests are added to existing runs
+   * - Part ``guard_power`` of run ``impulse``: squares one power step on
+       either side of the threshold at small powers, on lines 5 and 13
+     - No run placed an impulse where the lowest bit of the power decides
+       it, which left draw 17 uncaught
+   * - Part ``burst_groups`` of run ``burst``: a flag at the write edge of
+       each of the sixteen tap groups in checkpoint, adapting and restore
+       passes
+     - Draw 26, and draw 23 of release 1.0, weaken the blocked-write term of
+       a clean pass
+   * - Part ``reset_traffic`` of run ``fabric_reset``: core and fabric resets
+       at each edge around an acceptance, with estimates waiting and an
+       access and a sample in the first cycle after the release
+     - Draw 25 and control mutant 111 are registers of the sum unit that
+       lose their reset
+   * - Part ``step_race`` of run ``checkpoint``: ``STEP`` writes swept across
+       the decision point at both fabric-clock parities
+     - Review row R3-2
+   * - Part ``ref_meet`` of run ``drift``: reference writes at every offset
+       of a line's read schedule
+     - Draw 15 leaves the reference SRAM's read enable high during writes
+   * - The die area goal in the locked limits
+     - The outline of release 1.1 is frozen
+
+Results
+-------
+
+Release 1.1.1 is declared on the commit that adds the record of run r15.
+Run r15 is ``make signoff`` from a clean checkout of commit 7c60357 with an
+empty build folder and the locked limits beside the clone. It ended
+``SIGNOFF OPEN`` on ``galah_ec`` with 29 checks passed, among them the lock
+check and the new die area goal, and only the mutants check open. Its
+databases and netlists are those of release 1.1 byte for byte (the GDS apart
+from its dates), so the figures of release 1.1 stand. Continuous integration
+passed on commit 7c60357 in 776 s.
+
+.. list-table:: Testbench figures of release 1.1 and release 1.1.1
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Figure
+     - Release 1.1 (run r14)
+     - Release 1.1.1 (run r15)
+   * - Mutants caught, all (at least 26 of 30)
+     - 24 of 30
+     - 25 of 30
+   * - Mutants caught, control (at least 14 of 20)
+     - 18 of 20
+     - 19 of 20
+   * - Coverage, lines
+     - 99.8%
+     - 99.8%
+   * - Coverage, branches
+     - 98.4%
+     - 98.8%
+   * - Simulation time of the twelve runs on the RTL
+     - 10.9 s
+     - 15.0 s
+   * - Sign-off verdict of ``galah_ec``
+     - ``SIGNOFF OPEN`` (mutants)
+     - ``SIGNOFF OPEN`` (mutants)
+
+Open items
+----------
+
+The items below are open in release 1.1.1. Release 1.1.1 is not signed off
+while the first stays open.
+
+* The mutants check catches 25 of 30 against at least 26. Its five survivors
+  are expected to change no output of the block. Draws 1 and 2 are proved
+  equivalent on their units by the project's proof script. Draws 15, 25 and
+  26 are argued equivalent at the ports, and the parts written for them drove
+  each case without a difference, but no proof has decided them
+  (specification, section 10.3). The check's own proof decides none of the
+  five, so the row stays in the pending list with this reason.
+* The gate simulation of a final sky130 netlist stays in the pending list
+  with a reason that starts with 'tool:'. It was tried again with signoff
+  1.6d on this release and gave the same error.
+* The second part of the recovery plan and its review rows, the placed cell
+  count of 1.60 times the estimate, metal fill, Liberty views of mode
+  ``shift`` and test patterns stay as in release 1.1.
+
 Release 1.1
 ===========
 

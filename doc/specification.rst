@@ -987,11 +987,11 @@ exceed 256, and its activity gives the power. The runs print
 ``FIGURE rx_latency_cycles``, the largest latency each measured from the
 accepting edge to the edge that samples ``res_valid``, and the largest over all
 runs must not exceed 4. The results below are from
-``signoff run signoff/galah_ec.toml --only lock,design,bench,mutants,coverage``
-on the revision that fixes the edge of the freeze-end flag (section 10.4),
-which measured a line period of 256 cycles and a latency of 4 cycles. The
-longest runs, ``core_reset`` and ``limits``, take 4 to 6 s of wall time on the
-IHP RTL and about 7 s on the sky130 RTL, with four runs side by side.
+``signoff run signoff/galah_ec.toml --only lock,design,bench`` on commit
+7b1bc37, the testbench of release 1.1.1, which measured a line period of 256
+cycles and a latency of 4 cycles. The twelve runs took 15.0 s of simulation
+together on the IHP RTL. The longest, ``core_reset`` and ``limits``, take
+about 2.5 s each.
 
 The design check of the sign-off command allows a bench twelve runs, so
 release 1.1.1 adds its tests as later parts of existing runs. A part starts
@@ -1078,9 +1078,10 @@ coefficients waits for it within a bound. The seed then changes only data.
 Each run was repeated for seeds 1 to 10 from the project root with the bench
 that the sign-off bench check builds, as
 ``OUT/bench/obj/bench +test=NAME +seed=S +period_ns=10``, where ``OUT`` is the
-check's output folder. All 120 runs printed ``BENCH PASS`` and no
-``scenario not reached``, and the run ``checkpoint`` printed the same race line
-(section 10.2) for every seed. No other seeds were run on this revision.
+check's output folder. On commit 7b1bc37, the testbench of release 1.1.1,
+all 120 runs printed ``BENCH PASS`` and no ``scenario not reached``, and the
+run ``checkpoint`` printed the same two race lines (sections 10.2 and 10.6)
+for every seed. No other seeds were run on this revision.
 
 Directed runs
 -------------
@@ -1143,15 +1144,18 @@ Mutants
 -------
 
 The sign-off mutants check draws 30 mutants over all modules and 20 in control
-logic. On the RTL of release 1.1 it catches 24 of 30 and 18 of 20 with the
-locked testbench, against at least 26 and 14. It proves one control mutant
-equivalent itself and sets one mutant of each draw aside. Its equivalence
-proof runs on the whole design with 20 s of processor time, which does not
-decide any of the survivors below. Each is read below and, where a proof of
-the unit around it is possible, proved by ``scripts/mutant_equivalence.sh``.
-Release 1.0 caught 27 of 30 and 19 of 20 with the same testbench.
+logic, and requires at least 26 and 14 caught. On the RTL of release 1.1 the
+testbench of release 1.1.1 catches 25 of 30 and 19 of 20. The locked
+testbench of release 1.1 caught 24 and 18, and release 1.0 caught 27 and 19
+on its own RTL. The check proves one control mutant equivalent itself and
+sets one mutant of each draw aside. Its equivalence proof runs on the whole
+design for about a minute, which does not decide any of the survivors below.
+Each survivor is read below and, where a proof of the unit around it is
+possible, proved by ``scripts/mutant_equivalence.sh``. The part named beside
+a survivor was written for its case (section 10.6) and drove it without a
+difference at the ports.
 
-.. list-table:: Surviving mutants of release 1.1
+.. list-table:: Surviving mutants of release 1.1 under the testbench of release 1.1.1
    :header-rows: 1
    :widths: 8 34 22 36
 
@@ -1172,52 +1176,59 @@ Release 1.0 caught 27 of 30 and 19 of 20 with the same testbench.
    * - 15
      - ``A_REN`` of the reference SRAM stuck at 1 (``ec_ref_ram.sv`` line 21)
      - ``ec_sched`` and ``ec_ref``
-     - undecided at 1,800 s. A write then also puts the written word on the
-       SRAM's output one cycle later. The capture register takes it with its
-       valid bit low, so by the read schedule no tap uses it, which the proof
-       has not shown.
-   * - 17
-     - bit 0 of the selected power of line 13 inverted (``ec_guard.sv`` line
-       348)
-     - ``ec_guard``
-     - undecided at 1,800 s, expected to differ. From a power of 0, a square
-       with nonzero low bits stores 1 instead of 0, which moves the next
-       threshold of line 13. No run of the locked testbench places an impulse
-       in that window, so this is a miss of the testbench.
+     - undecided at 1,800 s, argued equivalent. Part ``ref_meet``. The only
+       write outside the sweep is the merge write of a pass, performed at
+       ``D + 8``, after which the SRAM output carries the written word
+       instead of word 3. ``word_q`` captures it at ``D + 9`` with its valid
+       bit low, because the valid bit follows reads alone. At ``D + 10``
+       ``waiting`` loads it with a low valid bit, and ``window_old`` takes
+       ``word_q`` only at a pass start or on an advance with no word waiting,
+       neither of which occurs at that edge. A per-cycle trace of
+       ``ref_meet`` with and without the mutant showed differences only in
+       the SRAM output, ``word_q`` and ``waiting``, each with its valid bit
+       low.
    * - 25
      - ``sum_unit.g_line[7].g_entry[0].g_held.held`` is never reset
        (``ec_sum.sv`` line 151)
      - ``ec_sum``
-     - undecided at 1,800 s. Within the sum unit alone a difference is
-       expected, and a separate ABC run on the case's miter (``&scorr -c -C
-       100000``, then ``dprove``) found one in frame 21 after 101 s, with the
-       unit's inputs free. In the block the first pass after the sweep
-       carries number 0 and an estimate of 0, so the stale flag is expected
-       to select the same value. This is reasoning, not a proof.
+     - undecided at 1,800 s, argued equivalent in the block. Part
+       ``reset_traffic``. The reset clears the number and value of entry 0
+       to 0, and a stale flag matters only until the second pass after the
+       reset writes entry 0. Until then the only estimate held is that of
+       pass 0 in entry 1, numbered 0, and it is 0, because the sweep clears
+       the coefficients and pass 0 has no residual to adapt from. A trace of
+       a sample paired with estimate 0 in that window showed the mutant
+       picking entry 0 where the RTL picks entry 1, both holding 0. Within the
+       sum unit alone, with free inputs, a separate ABC run found a
+       difference in frame 21.
    * - 26
      - ``write_group[0]`` stuck at 0 in ``bc_wr_first`` (``ec_sched.sv`` line
        513)
      - ``ec_sched``, ``ec_guard`` and one ``ec_lane``
-     - undecided at 1,800 s, as draw 23 of release 1.0. The mutant drops a
-       blocked write of group 0 from the pass's clean status. A flag raised
-       during the writes should already have made the pass dirty, which is
-       reasoning, not a proof.
+     - undecided at 1,800 s, argued equivalent, as draw 23 of release 1.0.
+       Part ``burst_groups``. The mutant drops a blocked write from the
+       pass's clean status. A line that is not frozen at *D* had its flag low
+       at ``D - 1``, and a blocked write needs the flag high at some edge from
+       ``D + 9`` to ``D + 24``. The flag therefore rose inside the pass's
+       event window, which already makes the pass not clean. In the 22
+       trials of ``burst_groups`` that block group 0 the mutant cleared the
+       blocked status, and the event had already marked each pass.
    * - 105 (control)
      - ``guard.ckpt_write_q`` is never reset (``ec_guard.sv`` line 564)
      - ``ec_guard`` with its reset synchronizer
      - equivalent, 229 s. It takes the cleared ``ckpt_write`` inside the
        reset, before anything that it feeds is released.
-   * - 111 (control)
-     - ``sum_unit.in_valid`` is never reset (``ec_sum.sv`` line 227)
-     - ``ec_sum`` with its reset synchronizer
-     - undecided at 1,800 s. It takes the cleared ``rx_ready`` inside the
-       reset.
 
-The same ABC sequence left draws 15 and 26 and control mutant 111
-undecided (160 s, 612 s and 127 s before ``dprove`` gave up). With the proofs
-of draws 1 and 2 the check would catch 26 of 30. The mutants
-check therefore stands in ``signoff/pending`` with these reasons, and the
-testbench stays as locked.
+Control mutant 111 (``sum_unit.in_valid`` never reset) is caught by the
+test-mode trial of ``reset_traffic``. With ``test_mode`` low it is not
+observable, because the first clock edge inside the reset reloads the
+register from the cleared ``rx_ready``.
+
+Each of the five survivors of the main draw is either proved or argued to
+change no output of the block, so no further test is expected to catch it.
+The check therefore stays failing at 25 of 30 and stands in
+``signoff/pending`` with these reasons. Draws 15, 25 and 26 are listed as
+equivalent only by argument, since no proof has decided them.
 
 The script builds, for each mutant, a miter of the RTL and a copy with the
 one change, read by Yosys through slang as the mutation tool reads it. A
@@ -1246,28 +1257,34 @@ script failed on the six undecided cases of draws 15, 17, 25, 26 and 111 and
 on the control of draw 26. That control leaves the setup of the proof of draw
 26 unchecked.
 
-The figures below come from the sign-off check of the locked testbench on the
-RTL of each release.
+The figures below come from the sign-off checks on the RTL of each release.
+Those of release 1.1.1 are from ``signoff run signoff/galah_ec.toml --only
+mutants,coverage`` on commit 7b1bc37, whose testbench is that of the release.
 
 .. list-table:: Coverage and mutants
    :header-rows: 1
-   :widths: 40 30 30
+   :widths: 31 23 23 23
 
    * - Figure
      - Release 1.0
      - Release 1.1
+     - Release 1.1.1
    * - Lines covered
      - 987 of 991 (99.6%)
+     - 1,171 of 1,173 (99.8%)
      - 1,171 of 1,173 (99.8%)
    * - Branches covered
      - 380 of 387 (98.2%)
      - 425 of 432 (98.4%)
+     - 427 of 432 (98.8%)
    * - Mutants caught, all
      - 27 of 30
      - 24 of 30
+     - 25 of 30
    * - Mutants caught, control
      - 19 of 20
      - 18 of 20
+     - 19 of 20
 
 Edge of the freeze-end flag
 ---------------------------

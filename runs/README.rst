@@ -203,6 +203,16 @@ marks a figure that the run did not reach.
      - 0
      - 49,562
      - 1,023,269
+   * - r15
+     - 3a75f18
+     - make signoff, clean clone of 7c60357
+     - +0.101
+     - 0
+     - +0.084
+     - 0
+     - 0
+     - 49,562
+     - 1,023,269
 
 Rows r11a to r11d are trials of uncommitted working trees on the way to
 release 1.1. Their cells are placed cells unless marked.
@@ -237,6 +247,9 @@ The records below describe the runs that decided something.
 * ``r14_release_run.rst``: ``make signoff`` of release 1.1 from a clean
   checkout, with the verdict, worst paths and a comparison with r10.
 * ``r14_views.rst``: the hand-off views of r14's database and their check.
+* ``r15_release_run.rst``: ``make signoff`` of release 1.1.1, the testbench
+  with its new parts, with the lock beside the clone, the verdict and a
+  comparison with r14.
 * ``kit_equivalence_limit.rst``: the kit equivalence script fails when its
   proof time limit runs out, shown on a planted fault, and the proof of
   release 1.1 by signal correspondence with its planted fault.

@@ -13,25 +13,30 @@ memory), and the same RTL is synthesized for sky130.
 ![Layout of run r14, the ECO stage's routed database of release 1.1](runs/galah_ec_layout.png)
 
 **Status.** Release 1.0 (commit 69525c6, run r10) is signed off: SIGNOFF
-PASS on `galah_ec`. Release 1.1, the area and power recovery, is declared on
-the commit that adds its release run record, and it is not signed off.
-Run r14, `make signoff` in a clean clone of commit 72cbd4b with an empty
-build folder, gave SIGNOFF OPEN: every check of the IHP level passed except
-the mutants check, which stands in `signoff/pending` with a reason that
-starts with 'tool:' (below). The sky130 level and the project's own scripts
-passed as configured. Both recovery targets are met.
+PASS on `galah_ec`. Release 1.1.1 keeps the layout of release 1.1, the area
+and power recovery, and adds a testbench that drives the cases of the
+mutants that release 1.1 left. It is declared on the commit that adds its
+release run record, and it is not signed off. Run r15, `make signoff` in a
+clean clone of commit 7c60357 with an empty build folder and the locked
+limits beside it, gave SIGNOFF OPEN with 29 checks passed, the lock and the
+die area goal among them. Only the mutants check is open (25 of 30 caught,
+at least 26), and it stands in `signoff/pending` with its reason (below).
+The sky130 level and the project's own scripts passed as configured. Both
+recovery targets are met.
 
 ## Targets
 
 The table holds each target of the specification with the figures of both
 releases. Release 1.0 figures come from run r10 (`make signoff` of commit
-783ada8, RTL frozen at de6f3e9) and release 1.1 figures from run r14
-(`make signoff` of commit 72cbd4b, RTL frozen at 3a75f18), unless another
-source is named. Run r13, the record run of the same design inputs, built
-the same databases and netlists byte for byte (the GDS and SPEF differ only
-in their dates), so the documents that name r13 give the figures of r14.
+783ada8, RTL frozen at de6f3e9) and release 1.1 figures from run r15
+(`make signoff` of commit 7c60357, RTL frozen at 3a75f18, testbench of
+release 1.1.1), unless another source is named. Run r15 built the databases
+of run r14 (commit 72cbd4b) byte for byte, and r14 those of run r13, so the
+layout figures of r13, r14 and r15 are the same (the GDS and SPEF differ
+only in their dates). The documents that name r13, the record run of the
+same design inputs, therefore give the figures of r15.
 
-| Target | Specification | Release 1.0 (r10) | Release 1.1 (r14) | Source |
+| Target | Specification | Release 1.0 (r10) | Release 1.1.1 (r15) | Source |
 |---|---|---|---|---|
 | Placed cells | 1.1: at most 50,000 | 63,368 | 49,562 | `scripts/targets.tcl` |
 | Power at the workload | 1.1: at most 110 mW | 118.9 mW | 77.8 mW | sign-off power |
@@ -47,20 +52,35 @@ in their dates), so the documents that name r13 give the figures of r14.
 | Burst flag to blocked coefficient writes | within 3 cycles | 2 cycles, by assertion | 2 cycles, by assertion | bench |
 | Pass-through register stages | exactly two | two on all 74 bits | two on all 74 bits | `scripts/targets.tcl` |
 | Outline | 1.6:1, 52% starting utilization | 1.5985, 51.98% | 1.6006, 52.06% | `scripts/targets.tcl` |
-| Die area | 1.0: 5.99 to 6.06 mm2; 1.1: from the new synthesis | 6.025 mm2 | 5.823 mm2 (3,050.4 x 1,908.9 um) | sign-off goals, specification section 11 |
+| Die area | 1.0: 5.99 to 6.06 mm2; 1.1: 5.79 to 5.86 mm2 | 6.025 mm2 | 5.823 mm2 (3,050.4 x 1,908.9 um) | sign-off goals |
 | Static IR drop per rail at the strap crossings | 3% (block's share 1%) | VDD 0.047%, VSS 0.040% | VDD 0.034%, VSS 0.040% | sign-off ir |
 | sky130 netlist under the same testbench | pass | 12 of 12 runs from every start | 12 of 12 runs from every start | sky130 level, gatesim |
 | sky130 and IHP netlists equal outside the wrappers | proved | proved, 8,390 registers | proved, 8,394 registers | `scripts/kit_equivalence.sh` |
-| Coverage | 90% of lines and branches | 99.6%, 98.2% | 99.8%, 98.4% | sign-off coverage |
-| Mutants | 85% of 30, 70% of 20 control | 27 of 30, 19 of 20 | 24 of 30 (open), 18 of 20 | sign-off mutants |
+| Coverage | 90% of lines and branches | 99.6%, 98.2% | 99.8%, 98.8% | sign-off coverage |
+| Mutants | 85% of 30, 70% of 20 control | 27 of 30, 19 of 20 | 25 of 30 (open), 19 of 20 | sign-off mutants |
 | DRC and LVS with the kit's decks | clean | 0 violations; LVS match | 0 violations; LVS match | sign-off drc, lvs |
 | Sign-off | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF OPEN (mutants) | `make signoff` |
 
 Run records are in `runs/` (`runs/r10_final_signoff.rst`,
-`runs/r13_record_run.rst`, `runs/r14_release_run.rst`, and the views of r14
-in `runs/r14_views.rst`), and the run table is `runs/README.rst`. The
-figures that the sign-off command records are in `runs/signoff.csv`, written
-by run r13, and r14's record check passed on all 17 of them.
+`runs/r13_record_run.rst`, `runs/r14_release_run.rst`,
+`runs/r15_release_run.rst`, and the views of r14 in `runs/r14_views.rst`),
+and the run table is `runs/README.rst`. The figures that the sign-off
+command records are in `runs/signoff.csv`, written by run r13, and the
+record checks of r14 and r15 passed on all 17 of them.
+
+## Release 1.1.1
+
+Release 1.1.1 has the design inputs of release 1.1 (commit 541de67) and a
+testbench that has grown. The sign-off design check allows a bench twelve
+runs, so five new parts run after five of the existing runs, each written
+from the specification (section 10.6): `guard_power` after `impulse`,
+`burst_groups` after `burst`, `reset_traffic` after `fabric_reset`,
+`step_race` after `checkpoint` (review row R3-2) and `ref_meet` after
+`drift`. They catch draw 17 and control mutant 111, and they drove the cases
+of draws 15, 25 and 26 without a difference at the ports. The outline of
+release 1.1 joins the locked limits as a die area goal. Continuous
+integration (`.ci/run`) passed in a clean clone of 7c60357 with an empty HOME
+in 776 s, while run r15 ran beside it.
 
 ## Release 1.1
 
@@ -101,35 +121,33 @@ runs. The release notes list what the release contains and what it does not.
 
 ## What is closed and what is open
 
-Closed in release 1.1: the recovery plan's first part and its review rows
-that the RTL covers, RTL freeze (3a75f18), both recovery targets (49,562
-placed cells, 77.8 mW), the outline at 1.6:1 and 52% with the macro rows of
-release 1.0, timing in both modes at three corners, the electrical limits,
-DRC and LVS, power and IR drop on the new outline, the sky130 build and its
-equivalence to the IHP netlist, the scan shift and four-state checks, and
-coverage (99.8% of lines, 98.4% of branches).
+Closed in release 1.1.1: everything closed in release 1.1 (the recovery
+plan's first part, RTL freeze at 3a75f18, 49,562 placed cells and 77.8 mW,
+the outline at 1.6:1 and 52%, timing in both modes at three corners, the
+electrical limits, DRC and LVS, power and IR drop, the sky130 build and its
+equivalence to the IHP netlist, the scan shift and four-state checks), the
+die area goal in the locked limits, the lock check in the release run,
+review row R3-2, and coverage of 99.8% of lines and 98.8% of branches.
 
 Open:
 
-- The sign-off mutants check: the locked testbench catches 24 of 30 mutants
-  (at least 26) and 18 of 20 control mutants. The check gives its proof 20 s
-  of processor time on the whole design and decides none of the six
-  survivors. `scripts/mutant_equivalence.sh` proves survivors 1 and 2
-  equivalent on their units, which would give 26 of 30, while 15, 25 and 26
-  stay undecided after 1,800 s and 17 is a miss of the testbench, which
-  cannot grow during this release (specification, section 10.3). The row
-  stands in `signoff/pending` with a reason that starts with 'tool:', so
-  release 1.1 is not signed off. `scripts/mutant_equivalence.sh` fails while
-  undecided cases stand.
+- The sign-off mutants check: the testbench catches 25 of 30 mutants (at
+  least 26) and 19 of 20 control mutants. The five survivors are expected to
+  change no output of the block. `scripts/mutant_equivalence.sh` proves
+  draws 1 and 2 equivalent on their units. Draws 15, 25 and 26 are argued
+  equivalent at the ports, and the parts written for them drove each case
+  without a difference, but no proof has decided them (specification,
+  section 10.3). The check's own proof decides none of the five in its time
+  on this design. The row stands in `signoff/pending`, so release 1.1.1 is
+  not signed off. `scripts/mutant_equivalence.sh` fails while its undecided
+  cases stand.
 - The sky130 level's gate simulation of a final netlist is listed in
   `signoff/pending` with a reason that starts with 'tool:': the sky130 build
-  is synthesized only, and the check asks for a routed database. The
-  synthesized netlist passes all twelve runs from every start.
-- Review row R3-2 (a `STEP` write across the decision point) has no run,
-  since the locked testbench sweeps no such write. Rows R3-9 and R4-1 to
-  R4-8 belong to the second part of the plan, which is not taken.
-- The new outline is not yet in the locked limits, which leave the die area
-  out until this release.
+  is synthesized only, and the check asks for a routed database. It was
+  tried again with signoff 1.6d for this release and gave the same error.
+  The synthesized netlist passes all twelve runs from every start.
+- Rows R3-9 and R4-1 to R4-8 of the design review belong to the second part
+  of the recovery plan, which is not taken.
 - Placed cells stay 1.60 times the requirements' estimate of about 31,000.
 - Left to the chip: metal density fill, Liberty views of mode `shift`, and
   test patterns (the chains are checked by shift simulation only).
