@@ -80,7 +80,8 @@ from the specification (section 10.6): `guard_power` after `impulse`,
 of draws 15, 25 and 26 without a difference at the ports. The outline of
 release 1.1 joins the locked limits as a die area goal. Continuous
 integration (`.ci/run`) passed in a clean clone of 7c60357 with an empty HOME
-in 776 s, while run r15 ran beside it.
+in 776 s, while run r15 ran beside it, and in a clean clone of 3bc76b6, the
+commit that adds the release run record, in 814 s.
 
 ## Release 1.1
 
