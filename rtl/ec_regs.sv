@@ -40,6 +40,9 @@ module ec_regs (
 
   localparam logic [31:0] BLOCK_ID = 32'h4543_0008;
 
+  // Revision of a metal-only release, set at the D pins of xrdata[15:8]
+  localparam logic [7:0]  REVISION = 8'd1;
+
   // Register groups by word offset from 0x800, bits 8:4
   localparam logic [4:0] GROUP_CONTROL    = 5'd0;
   localparam logic [4:0] GROUP_STEP       = 5'd1;
@@ -68,6 +71,8 @@ module ec_regs (
   logic        control_write;
   logic [15:0] frozen;
   logic [31:0] read_value;
+  logic [31:0] read_next;
+  logic        id_select;
   logic        take;
   logic        take_clk;
   logic        read_load;
@@ -176,8 +181,19 @@ module ec_regs (
     .gated_clk   (read_clk)
   );
 
+  // The revision is forced by the request address alone, after the
+  // statistics choice, as the spare multiplexers at the D pins do
+  assign id_select = request_addr[9] && group == GROUP_CONTROL && index == 3'd0;
+
+  always_comb begin
+    read_next = (state == STATE_STATS) ? stat_rdata : read_value;
+    if (id_select) begin
+      read_next[15:8] = read_next[15:8] | REVISION;
+    end
+  end
+
   always_ff @(posedge read_clk) begin
-    xrdata <= (state == STATE_STATS) ? stat_rdata : read_value;
+    xrdata <= read_next;
   end
 
   // ------------------------------------------------------------------------------
