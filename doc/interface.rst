@@ -418,11 +418,11 @@ unmapped.
      - ``ID``
      - 32
      - RO
-     - 0x4543_0008
+     - 0x4543_0108
      - Block identifier. Bits 31:16 read 0x4543, bits 15:8 hold the
-       block's revision (0 in release 1.2) and bits 7:0 give the lane
-       count. A metal-only release sets the revision through the spare
-       cells beside the read data register.
+       block's revision (1 in release 1.2.1, 0 in releases 1.0 to 1.2)
+       and bits 7:0 give the lane count. A metal-only release sets the
+       revision through the spare cells beside the read data register.
    * - 0x804
      - ``CKPT_INTERVAL``
      - 15:0
@@ -461,10 +461,11 @@ unmapped.
      - Residuals after which a freeze is ended; 0 disables
    * - 0x81C
      - ``FROZEN``
-     - 15:0
-     - RO
+     - 16:0
+     - RO, bit 16 RW
      - 0
-     - Bit *l* set while line *l* is frozen
+     - Bits 15:0: bit *l* set while line *l* is frozen. Bit 16 is
+       ``HOLD``, the adaptation hold of every line (section 9.4)
    * - 0x840 + 4*l
      - ``STEP[l]``
      - 15:0
@@ -528,6 +529,25 @@ counts. Every count wraps modulo 2^32.
 Under the rate contracts every increment reaches its word within 600 cycles
 after the traffic that caused it stops.
 
+Adaptation hold
+---------------
+
+While ``HOLD`` is 1, the update term of every pass is zero, as if every line's
+``STEP`` were 0. Coefficients then change only by restores, and every other
+function runs as with ``HOLD`` at 0: the impulse guard, freezes, checkpoint
+passes, rollbacks, the statistics and the residuals. Writing ``HOLD`` back to 0
+resumes adaptation with every ``STEP`` as it was. A write to ``FROZEN`` changes
+only bit 16, and bits 15:0 stay read-only. ``HOLD`` is cleared by a core reset
+and kept through a fabric reset.
+
+The update term of a pass samples ``HOLD`` at edge ``D + 8`` of the pass
+(section 10). A rollback during a hold restores the newest checkpoint before
+the event, which may have been taken before the hold. Software that needs
+the coefficients unchanged through an impulse therefore sets ``HOLD`` and
+then writes ``CKPT_INTERVAL``, which sets *V* = 0 on every line. An event
+during the hold then freezes the line on its live slot, and no rollback is
+marked.
+
 Requests that meet
 ==================
 
@@ -553,6 +573,10 @@ is.
        the decision point's edge or later takes effect from the next pass. A
        write of ``CKPT_INTERVAL`` at an edge from *D* to ``D + 4`` restarts the
        count before the pass advances it, and a later one after.
+   * - Write of ``HOLD`` and a pass
+     - The update term uses ``HOLD`` as sampled at edge ``D + 8`` of the pass. A
+       write performed at ``D + 8`` or later takes effect from the next pass,
+       and one performed at ``D + 7`` or earlier from this pass.
    * - Register write and a residual in flight (``SCALE``, ``ALIGN``,
        ``THR_*``, ``HOLDOFF``, ``WARMUP``, ``MAX_FREEZE``)
      - Order free within the 4 cycles of the residual path. Each residual uses

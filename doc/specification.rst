@@ -146,6 +146,28 @@ usable and counts for the decision point. Otherwise the pass only filters.
 The delay of two samples and the window contract give every residual at least
 15 cycles of margin before the decision point that needs it.
 
+Adaptation hold
+---------------
+
+Bit 16 of ``FROZEN``, ``HOLD``, stops the adaptation of every line at once
+(interface, section 9.4). The scheduler loads the update term into the lane
+broadcast at ``D + 8``, and while ``HOLD`` is 1 it loads zero instead, as for
+a line whose ``STEP`` is 0. The pass keeps its kind, so the lanes leave their
+write enables low for the zero term, checkpoint passes still copy the live
+set, and the statistics count adapting and checkpoint passes as before.
+``HOLD`` is sampled only at ``D + 8``, so a write of ``HOLD`` takes effect for
+a whole pass and never for part of one. A write performed at ``D + 8`` or
+later takes effect from the next pass.
+
+``HOLD`` was added in release 1.2.1 by a change in the metal layers alone
+(section 12). Its register is the spare flip-flop of the select cluster
+beside ``xrdata``, on the ungated ``clk`` and the core reset, with a
+multiplexer as its load enable. Like every spare it has no scan input and
+joins no scan chain, so scan does not observe or control it. The RTL
+describes the same next state: the write decode, the load enable, the
+read-back on bit 16 of ``xrdata``, which overrides the read data register's
+next value by the request address alone, and the gate of the update term.
+
 Checkpoints and rollback
 ========================
 

@@ -35,6 +35,7 @@ module ec_regs (
   output logic [7:0]   warmup,
   output logic [15:0]  max_freeze,
   input  logic [95:0]  line_state,
+  output logic         hold,
   input  logic         scan_en
 );
 
@@ -73,6 +74,8 @@ module ec_regs (
   logic [31:0] read_value;
   logic [31:0] read_next;
   logic        id_select;
+  logic        frozen_select;
+  logic        hold_write;
   logic        take;
   logic        take_clk;
   logic        read_load;
@@ -183,12 +186,16 @@ module ec_regs (
 
   // The revision is forced by the request address alone, after the
   // statistics choice, as the spare multiplexers at the D pins do
-  assign id_select = request_addr[9] && group == GROUP_CONTROL && index == 3'd0;
+  assign id_select     = request_addr[9] && group == GROUP_CONTROL && index == 3'd0;
+  assign frozen_select = request_addr[9] && group == GROUP_CONTROL && index == 3'd7;
 
   always_comb begin
     read_next = (state == STATE_STATS) ? stat_rdata : read_value;
     if (id_select) begin
       read_next[15:8] = read_next[15:8] | REVISION;
+    end
+    if (frozen_select) begin
+      read_next[16] = hold;
     end
   end
 
@@ -268,6 +275,18 @@ module ec_regs (
       max_freeze <= 16'd1024;
     end else begin
       max_freeze <= request_wdata[15:0];
+    end
+  end
+
+  // Adaptation hold, FROZEN bit 16. It is a spare flip-flop on the ungated
+  // clock, so its load enable is a multiplexer at the D pin.
+  assign hold_write = state == STATE_EXECUTE && request_write && frozen_select;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      hold <= 1'b0;
+    end else if (hold_write) begin
+      hold <= request_wdata[16];
     end
   end
 

@@ -27,6 +27,7 @@ module ec_sched (
   // registers
   input  logic [255:0] step,
   input  logic [15:0]  ckpt_interval,
+  input  logic         hold,
 
   // guard state at the decision point
   output logic         notice_valid,
@@ -470,7 +471,7 @@ module ec_sched (
     if (!rst_n) begin
       bc_delta <= '0;
     end else begin
-      bc_delta <= pass_adapt ? pass_delta : 24'd0;
+      bc_delta <= (pass_adapt && !hold) ? pass_delta : 24'd0;
     end
   end
 

@@ -128,6 +128,7 @@ module galah_ec #(
   logic [7:0]   warmup;
   logic [15:0]  max_freeze;
   logic [95:0]  line_state;
+  logic         hold;
 
   ec_regs registers (
     .clk           (clk),
@@ -158,6 +159,7 @@ module galah_ec #(
     .warmup        (warmup),
     .max_freeze    (max_freeze),
     .line_state    (line_state),
+    .hold          (hold),
     .scan_en       (scan_en)
   );
 
@@ -233,6 +235,7 @@ module galah_ec #(
     .ev_overrun     (ev_overrun),
     .step           (step),
     .ckpt_interval  (ckpt_interval),
+    .hold           (hold),
     .notice_valid   (notice_valid),
     .notice_line    (notice_line),
     .notice_parity  (notice_parity),
