@@ -25,6 +25,7 @@ package ec_model_pkg;
   localparam int PASS_END       = 26;
   localparam int STORE_EDGE     = 40;
   localparam int COUNT_EDGE     = 8;
+  localparam int HOLD_EDGE      = 8;
 
   // Tolerances for what the ports cannot show: statistics lag, the fabric's view
   // of core availability and the earliest estimate store.
@@ -36,7 +37,7 @@ package ec_model_pkg;
   localparam int USE_TAIL       = 4;
   localparam int PT_CLEAR       = 4;
 
-  localparam bit [31:0] ID_VALUE = 32'h4543_0008;
+  localparam bit [31:0] ID_VALUE = 32'h4543_0108;
 
   localparam int ST_IMPULSE     = 16;
   localparam int ST_BURST       = 17;
@@ -265,6 +266,7 @@ package ec_model_pkg;
     bit [7:0]  holdoff;
     bit [7:0]  warmup;
     bit [15:0] max_freeze;
+    bit        hold;
     bit [15:0] step[LINES];
     bit [7:0]  scale[LINES];
     bit [2:0]  align[LINES];
@@ -285,8 +287,12 @@ package ec_model_pkg;
     bit     pass_active[LINES];
     longint pass_decision[LINES];
     int     pass_kind[LINES];
+    int     pass_read_slot[LINES];
     int     pass_write_slot[LINES];
+    longint pass_index[LINES];
     bit     pass_adapts[LINES];
+    longint pass_delta[LINES];
+    bit     pass_held[LINES];
     bit     pass_blocked[LINES];
     bit     pass_event[LINES];
     int     pass_coef[LINES][TAPS];
@@ -348,10 +354,12 @@ package ec_model_pkg;
     int saturated_estimates;
     int saturated_residuals;
     int line_adapting[LINES];
+    int line_held[LINES];
     int passes_total;
     int checkpoint_passes;
     int alignment_errors;
     int impulses;
+    int held_terms;
 
     function new();
       now                 = -1;
@@ -377,8 +385,11 @@ package ec_model_pkg;
       checkpoint_passes   = 0;
       alignment_errors    = 0;
       impulses            = 0;
-      for (int l = 0; l < LINES; l++)
+      held_terms          = 0;
+      for (int l = 0; l < LINES; l++) begin
         line_adapting[l] = 0;
+        line_held[l]     = 0;
+      end
       clear_core();
     endfunction
 
@@ -411,6 +422,7 @@ package ec_model_pkg;
       holdoff       = 8'd8;
       warmup        = 8'd16;
       max_freeze    = 16'd1024;
+      hold          = 0;
       uncertain.delete();
       changes.delete();
       for (int l = 0; l < LINES; l++) begin
@@ -429,8 +441,12 @@ package ec_model_pkg;
         pass_active[l]     = 0;
         pass_decision[l]   = -1;
         pass_kind[l]       = KIND_NORMAL;
+        pass_read_slot[l]  = 0;
         pass_write_slot[l] = -1;
+        pass_index[l]      = 0;
         pass_adapts[l]     = 0;
+        pass_delta[l]      = 0;
+        pass_held[l]       = 0;
         pass_blocked[l]    = 0;
         pass_event[l]      = 0;
         for (int t = 0; t < TAPS; t++)
@@ -525,7 +541,7 @@ package ec_model_pkg;
           bit [15:0] bits;
           for (int l = 0; l < LINES; l++)
             bits[l] = frozen[l];
-          return {16'd0, bits};
+          return {15'd0, hold, bits};
         end
         default: ;
       endcase
@@ -541,7 +557,17 @@ package ec_model_pkg;
     endfunction
 
     function bit read_only(bit [11:0] addr);
-      return addr == A_ID || addr == A_FROZEN || addr >= A_LINE_STATE;
+      return addr == A_ID || addr >= A_LINE_STATE;
+    endfunction
+
+    // Writable bits as they stand, without the line bits of FROZEN
+    function bit [31:0] stored_value(bit [11:0] addr);
+      return reg_value(addr) & write_mask(addr);
+    endfunction
+
+    // Read value with the writable bits replaced
+    function bit [31:0] value_with(bit [11:0] addr, bit [31:0] data);
+      return (reg_value(addr) & ~write_mask(addr)) | (data & write_mask(addr));
     endfunction
 
     function void reg_store(bit [11:0] addr, bit [31:0] data);
@@ -560,6 +586,7 @@ package ec_model_pkg;
         A_HOLDOFF:    holdoff    = data[7:0];
         A_WARMUP:     warmup     = data[7:0];
         A_MAX_FREEZE: max_freeze = data[15:0];
+        A_FROZEN:     hold       = data[16];
         default: ;
       endcase
       if (addr >= A_STEP && addr < A_SCALE)
@@ -578,7 +605,7 @@ package ec_model_pkg;
             now >= changes[i].first && (changes[i].open || now <= changes[i].last + USE_TAIL))
           ambiguous($sformatf("%s uses register 0x%03h while a write to it is in flight", what, addr));
       end
-      if (uncertain.exists(addr) && uncertain[addr] != reg_value(addr))
+      if (uncertain.exists(addr) && uncertain[addr] != stored_value(addr))
         ambiguous($sformatf("%s uses register 0x%03h after a write cut by a fabric reset", what, addr));
     endfunction
 
@@ -660,7 +687,6 @@ package ec_model_pkg;
       bit     adapts;
       int     e;
       longint delta;
-      longint acc;
       int     need;
 
       found = -1;
@@ -714,25 +740,15 @@ package ec_model_pkg;
         write_slot = (kind == KIND_CHECKPOINT) ? (live[line] + 1) % 4 : live[line];
       end
 
-      acc = 0;
-      for (int t = 0; t < TAPS; t++) begin
-        longint c;
-        int     s;
-        c = longint'(coef[line][read_slot][t]);
-        s = sign_of(history_at(line, index - 2 - t));
-        if (adapts && s > 0)
-          c = saturate(c + delta, 32);
-        else if (adapts && s < 0)
-          c = saturate(c - delta, 32);
-        pass_coef[line][t] = int'(c);
-        acc += c * longint'(history_at(line, index - t));
-      end
-
       pass_active[line]     = 1;
       pass_decision[line]   = now;
       pass_kind[line]       = kind;
+      pass_read_slot[line]  = read_slot;
       pass_write_slot[line] = write_slot;
+      pass_index[line]      = index;
       pass_adapts[line]     = adapts;
+      pass_delta[line]      = delta;
+      pass_held[line]       = hold;
       pass_blocked[line]    = 0;
       pass_event[line]      = 0;
       passes_total++;
@@ -747,13 +763,51 @@ package ec_model_pkg;
       store_decision[line] = now;
       store_at[line]       = now + STORE_EDGE;
       store_number[line]   = number;
-      store_value[line]    = int'(saturate(acc >>> 16, 20));
-      if (store_value[line] == 524287 || store_value[line] == -524288)
-        saturated_estimates++;
+      store_value[line]    = filter_pass(line, hold ? 0 : delta);
 
       if (trace)
-        $display("TRACE edge %0d line %0d pass m=%0d kind=%0d adapt=%0d delta=%0d R=%0d W=%0d est=%0d",
-                 now, line, number, kind, adapts, delta, read_slot, write_slot, store_value[line]);
+        $display("TRACE edge %0d line %0d pass m=%0d kind=%0d adapt=%0d delta=%0d hold=%0d R=%0d W=%0d est=%0d",
+                 now, line, number, kind, adapts, delta, hold, read_slot, write_slot, store_value[line]);
+    endfunction
+
+    // Updated coefficients and estimate of the pass in flight
+    function int filter_pass(int line, longint term);
+      longint acc;
+      acc = 0;
+      for (int t = 0; t < TAPS; t++) begin
+        longint c;
+        int     s;
+        c = longint'(coef[line][pass_read_slot[line]][t]);
+        s = sign_of(history_at(line, pass_index[line] - 2 - t));
+        if (pass_adapts[line] && s > 0)
+          c = saturate(c + term, 32);
+        else if (pass_adapts[line] && s < 0)
+          c = saturate(c - term, 32);
+        pass_coef[line][t] = int'(c);
+        acc += c * longint'(history_at(line, pass_index[line] - t));
+      end
+      return int'(saturate(acc >>> 16, 20));
+    endfunction
+
+    // The update term takes HOLD as sampled at D + 8. The pass was filtered at
+    // D with HOLD as it stood then, and is filtered again if it has changed.
+    function void sample_hold(int line);
+      if (!pass_adapts[line])
+        return;
+      use_reg(A_FROZEN, $sformatf("update term of line %0d", line));
+      if (hold != pass_held[line]) begin
+        pass_held[line]   = hold;
+        store_value[line] = filter_pass(line, hold ? 0 : pass_delta[line]);
+        if (trace)
+          $display("TRACE edge %0d line %0d hold=%0d est=%0d", now, line, hold, store_value[line]);
+      end
+      // held terms that would have moved the estimate, by line
+      if (hold && pass_delta[line] != 0) begin
+        held_terms++;
+        if (filter_pass(line, pass_delta[line]) != store_value[line])
+          line_held[line]++;
+        void'(filter_pass(line, 0));
+      end
     endfunction
 
     function void pass_edge(int line);
@@ -761,6 +815,8 @@ package ec_model_pkg;
       bit     clean;
       if (!pass_active[line])
         return;
+      if (now == pass_decision[line] + HOLD_EDGE)
+        sample_hold(line);
       j = now - (pass_decision[line] + WRITE_EDGE);
       if (pass_write_slot[line] >= 0 && j >= 0 && j < GROUPS) begin
         if (flag_2[line])
@@ -800,6 +856,8 @@ package ec_model_pkg;
       held_valid[line][0]  = 1;
       held_number[line][0] = store_number[line];
       held_value[line][0]  = store_value[line];
+      if (store_value[line] == 524287 || store_value[line] == -524288)
+        saturated_estimates++;
       store_pending[line]  = 0;
       last_store[line]     = now;
     endfunction
@@ -1007,8 +1065,9 @@ package ec_model_pkg;
       value = reg_value(t.addr);
       if (!(value inside {t.seen}))
         t.seen.push_back(value);
-      if (uncertain.exists(t.addr) && !(uncertain[t.addr] inside {t.seen}))
-        t.seen.push_back(uncertain[t.addr]);
+      value = value_with(t.addr, uncertain.exists(t.addr) ? uncertain[t.addr] : 32'd0);
+      if (uncertain.exists(t.addr) && !(value inside {t.seen}))
+        t.seen.push_back(value);
     endfunction
 
     function void ahb_address(ec_transfer t);
@@ -1023,7 +1082,7 @@ package ec_model_pkg;
       t.seen.delete();
       t.range_set = 0;
       if (t.legal && t.write && !t.is_stat && !read_only(t.addr))
-        changes.push_back('{t.addr, reg_value(t.addr), t.wdata & write_mask(t.addr), now, now, 1'b1});
+        changes.push_back('{t.addr, stored_value(t.addr), t.wdata & write_mask(t.addr), now, now, 1'b1});
       observe(t);
       pending.push_back(t);
     endfunction
@@ -1032,6 +1091,7 @@ package ec_model_pkg;
       if (read_only(addr))
         return 32'd0;
       case (addr)
+        A_FROZEN: return 32'h0001_0000;
         A_CKPT, A_MAX_FREEZE: return 32'h0000_FFFF;
         A_THR_RATIO, A_HOLDOFF, A_WARMUP: return 32'h0000_00FF;
         A_THR_FLOOR: return 32'hFFFF_FFFF;
@@ -1125,7 +1185,7 @@ package ec_model_pkg;
           list = {list, $sformatf(" 0x%08h", t.seen[i])};
         fail($sformatf("%s returned 0x%08h, expected one of%s", what, t.rdata, list));
       end else if (uncertain.exists(t.addr) && !t.saw_reset) begin
-        if (t.rdata == uncertain[t.addr])
+        if ((t.rdata & write_mask(t.addr)) == uncertain[t.addr])
           reg_store(t.addr, t.rdata);
         uncertain.delete(t.addr);
       end
@@ -1147,7 +1207,7 @@ package ec_model_pkg;
         return;
       end
       close_change(t, 1);
-      if (!read_only(t.addr) && (t.wdata & write_mask(t.addr)) != reg_value(t.addr))
+      if (!read_only(t.addr) && (t.wdata & write_mask(t.addr)) != stored_value(t.addr))
         uncertain[t.addr] = t.wdata & write_mask(t.addr);
     endfunction
 
