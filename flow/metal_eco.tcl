@@ -1,15 +1,20 @@
 # ------------------------------------------------------------------------------
 # metal_eco.tcl
-# Metal-only change through spare cells on the final database
+# Metal-only change through spare cells on a released database
 # ------------------------------------------------------------------------------
 
 set results_root   [file dirname $::env(RESULTS_DIR)]
-set input_variant  $::env(METAL_ECO_INPUT_VARIANT)
+set input_dir      $::env(METAL_ECO_INPUT_DIR)
 set output_variant $::env(METAL_ECO_OUTPUT_VARIANT)
-set input_dir      $results_root/$input_variant
 set output_dir     $results_root/$output_variant
-if {$input_variant eq $output_variant} {
-  error "metal_eco: the input and output variants are both $input_variant"
+set patch          $::env(METAL_ECO_PATCH)
+set difference     $::env(METAL_ECO_DIFFERENCE)
+set fault          [expr {[info exists ::env(METAL_ECO_FAULT)] ? $::env(METAL_ECO_FAULT) : ""}]
+if {[file normalize $input_dir] eq [file normalize $output_dir]} {
+  error "metal_eco: the input and output folders are both $input_dir"
+}
+if {$patch ni {revision hold}} {
+  error "metal_eco: unknown patch $patch (revision or hold)"
 }
 file mkdir $output_dir
 
@@ -22,6 +27,170 @@ source $::env(FASTROUTE_TCL)
 set_propagated_clock [all_clocks]
 
 set block [ord::get_db_block]
+set ::load_limit 7
+
+# Planted faults, each of which one check of this stage must stop
+if {$fault ni {"" register fanout tie gate difference unchanged loads moved fill}} {
+  error "metal_eco: unknown planted fault $fault"
+}
+if {$fault eq "fanout"} {
+  set ::load_limit 1
+}
+
+# ------------------------------------------------------------------------------
+# Queries
+# ------------------------------------------------------------------------------
+
+# A register goes by its RTL name, as synthesis writes it ahead of the
+# flip-flop kind: registers/request_addr[9] is registers/request_addr\[9\]$_DFF_P_
+proc ::register_inst {name} {
+  set prefix "[string map {[ \\[ ] \\]} $name]\$_"
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string first $prefix [$inst getName]] == 0} {
+      lappend found $inst
+    }
+  }
+  if {[llength $found] != 1} {
+    error "metal_eco: [llength $found] flip-flops for register $name"
+  }
+  return [lindex $found 0]
+}
+
+proc ::instance {name} {
+  set inst [[ord::get_db_block] findInst $name]
+  if {$inst eq "NULL"} {
+    error "metal_eco: no instance $name"
+  }
+  return $inst
+}
+
+proc ::pin_net {inst_name pin_name} {
+  set iterm [[::instance $inst_name] findITerm $pin_name]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+    error "metal_eco: no net at $inst_name/$pin_name"
+  }
+  return [$iterm getNet]
+}
+
+proc ::is_buffer {inst} {
+  set master [[$inst getMaster] getName]
+  return [expr {[string match sg13g2_buf_* $master] || [string match sg13g2_dlygate* $master]}]
+}
+
+proc ::loads {net} {
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && ![string match sg13g2_antenna* [[[$iterm getInst] getMaster] getName]]} {
+      incr loads
+    }
+  }
+  return $loads
+}
+
+proc ::output_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      return [$iterm getNet]
+    }
+  }
+  return NULL
+}
+
+# Nets that carry a register's value: its Q net and the nets below it
+# through buffers, first the Q net
+proc ::value_nets {net} {
+  set nets [list $net]
+  for {set index 0} {$index < [llength $nets]} {incr index} {
+    foreach iterm [[lindex $nets $index] getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [::is_buffer $inst] && [::output_net $inst] ne "NULL"} {
+        lappend nets [::output_net $inst]
+      }
+    }
+  }
+  return $nets
+}
+
+# A tap takes the first net of the register's value with room for its loads
+set ::taps {}
+proc ::tap {register count} {
+  set q [[[::register_inst $register] findITerm Q] getNet]
+  foreach net [::value_nets $q] {
+    if {[::loads $net] + $count <= $::load_limit} {
+      lappend ::taps [list $register [$net getName] $count]
+      return $net
+    }
+  }
+  error "metal_eco: every net of register $register would pass $::load_limit loads with $count more"
+}
+
+# A register whose nets are all too full is tapped once through the nearest
+# free spare buffer to a reference cell, whose output then takes the loads
+proc ::spare_nearest {pattern reference} {
+  lassign [[::instance $reference] getLocation] x y
+  set best ""
+  set best_distance 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {![string match $pattern $name] || $name in $::used_spares} {
+      continue
+    }
+    lassign [$inst getLocation] ix iy
+    set distance [expr {abs($ix - $x) + abs($iy - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $name
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    error "metal_eco: no free spare matches $pattern"
+  }
+  return $best
+}
+
+proc ::tap_buffered {register count reference} {
+  set q [[[::register_inst $register] findITerm Q] getNet]
+  foreach net [::value_nets $q] {
+    if {[::loads $net] + $count <= $::load_limit} {
+      return [::tap $register $count]
+    }
+  }
+  set buffer [::spare_nearest spare_*_buf $reference]
+  ::eco_connect $buffer A [::tap $register 1]
+  set name [string map {/ _ [ _ ] {}} $register]
+  return [::eco_output $buffer X eco_${name}_buffered]
+}
+
+# ------------------------------------------------------------------------------
+# Synthesized difference
+# ------------------------------------------------------------------------------
+
+# Written by scripts/synth_difference.py from both RTL trees: "changed",
+# "added" or "removed" with a register whose next state differs, "gate" with
+# a clock gate whose enable differs, "port" with a port of one tree alone,
+# and "support" with each register that feeds a difference
+foreach kind {changed added removed gate port support} {
+  set ::synth_difference($kind) {}
+}
+set handle [open $difference]
+foreach line [split [read $handle] \n] {
+  if {$line eq "" || [string index $line 0] eq "#"} {
+    continue
+  }
+  lassign $line kind name
+  if {![info exists ::synth_difference($kind)] || [llength $line] != 2} {
+    error "metal_eco: unread line in $difference: $line"
+  }
+  lappend ::synth_difference($kind) $name
+}
+close $handle
+if {$fault eq "unchanged"} {
+  set ::synth_difference(changed) [lsearch -all -inline -not -exact $::synth_difference(changed) "registers/xrdata\[8\]"]
+}
+if {$fault eq "difference"} {
+  set ::synth_difference(support) [lsearch -all -inline -not -exact $::synth_difference(support) registers/stat_write]
+}
 
 # ------------------------------------------------------------------------------
 # Connection edits
@@ -31,6 +200,8 @@ set block [ord::get_db_block]
 # enforces on reconnection (ODB-0370), so the flag is lifted around the edit.
 set ::touched_nets {}
 set ::moved_pins   0
+set ::used_spares  {}
+set ::rewired      {}
 
 proc ::eco_touch {net} {
   if {$net ne "NULL" && $net ni $::touched_nets} {
@@ -39,10 +210,7 @@ proc ::eco_touch {net} {
 }
 
 proc ::eco_connect {inst_name pin_name net} {
-  set inst [[ord::get_db_block] findInst $inst_name]
-  if {$inst eq "NULL"} {
-    error "metal_eco: no instance $inst_name"
-  }
+  set inst [::instance $inst_name]
   set iterm [$inst findITerm $pin_name]
   if {$iterm eq "NULL"} {
     error "metal_eco: $inst_name has no pin $pin_name"
@@ -64,6 +232,9 @@ proc ::eco_connect {inst_name pin_name net} {
   $inst setDoNotTouch $protected
   ::eco_touch $net
   incr ::moved_pins
+  if {[string match spare_* $inst_name] && $inst_name ni $::used_spares} {
+    lappend ::used_spares $inst_name
+  }
   puts "metal_eco: $inst_name/$pin_name from [expr {$old eq "NULL" ? "nothing" : [$old getName]}] to [$net getName]"
 }
 
@@ -74,19 +245,23 @@ proc ::eco_output {inst_name pin_name net_name} {
   return $net
 }
 
-proc ::eco_net_of {inst_name pin_name} {
-  set inst [[ord::get_db_block] findInst $inst_name]
-  if {$inst eq "NULL" || [$inst findITerm $pin_name] eq "NULL" || [[$inst findITerm $pin_name] getNet] eq "NULL"} {
-    error "metal_eco: no net at $inst_name/$pin_name"
-  }
-  return [[$inst findITerm $pin_name] getNet]
+# A register's D pin moves behind a spare; the old D net feeds the spare
+proc ::eco_cut_d {register} {
+  set inst [::register_inst $register]
+  lappend ::rewired $register
+  return [list [$inst getName] [[$inst findITerm D] getNet]]
 }
 
-# Edits come after the start of the incremental global route, which then
-# gives guides to new nets and to nets whose pins changed. No cell is added,
-# moved or resized.
-# Fill is taken out for routing, as in the ECO stage, and placed again on the
-# unchanged placement, which must give the same cells in the same places.
+proc ::placement_record {} {
+  set cells {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getType] ne "CORE_SPACER"} {
+      lappend cells "[$inst getName] [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]"
+    }
+  }
+  return [lsort $cells]
+}
+
 proc ::eco_fill {} {
   set fill {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -96,71 +271,307 @@ proc ::eco_fill {} {
   }
   return [lsort $fill]
 }
-set fill_before [::eco_fill]
-set instances_before [llength [$block getInsts]]
+
+proc ::check_cells {before when} {
+  set after [::placement_record]
+  if {$after ne $before} {
+    set added   [llength [lindex [::list_diff $after $before] 0]]
+    set removed [llength [lindex [::list_diff $before $after] 0]]
+    error "metal_eco: cells differ from the released database $when ($added records only after, $removed only before: a cell was added, moved, resized or removed)"
+  }
+}
+
+proc ::list_diff {first second} {
+  set only {}
+  foreach item $first {
+    if {[lsearch -sorted -exact $second $item] < 0} {
+      lappend only $item
+    }
+  }
+  return [list $only]
+}
+
+# Edits come after the start of the incremental global route, which then
+# gives guides to new nets and to nets whose pins changed. No cell is added,
+# moved or resized. Fill is taken out for routing, as in the ECO stage, and
+# placed again on the unchanged placement, which must give the same cells in
+# the same places.
+set cells_before [::placement_record]
+set fill_before  [::eco_fill]
 remove_fillers
 global_route -start_incremental
 
 # ------------------------------------------------------------------------------
-# ID revision
+# ID select and revision
 # ------------------------------------------------------------------------------
 
-# The ID select is rebuilt from the request address: bits 8:4 and 2:0 low,
-# bit 9 (register access) high. Bit 3 is left out, as in the read decode. The
-# select is active low, and each revision bit set to 1 takes one multiplexer
-# between the read value and the read data register's D pin, whose A0 is tied
-# high. The register is clock-gated, so its D pin matters only on a load.
-set ::revision_bits $::env(METAL_ECO_REVISION_BITS)
+# The select cluster decodes the control group from the request address: bits
+# 8:4 low and bit 9 high give an active-low control select, and bits 2:0 low
+# the ID word. Bit 3 is left out, as in the read decode.
+set select   spare_regs_select
+set revision spare_regs_revision
 
-proc ::address_bit {bit} {
-  return [::eco_net_of "registers/request_addr\\\[$bit\\\]\$_DFF_P_" Q]
-}
-
-if {[llength $::revision_bits]} {
-  set select spare_regs_select
-  set gate 0
-  foreach {first second} {8 7 6 5 4 2 1 0} {
-    ::eco_connect ${select}_nor_$gate A [::address_bit $first]
-    ::eco_connect ${select}_nor_$gate B [::address_bit $second]
-    incr gate
-  }
-  set low_0 [::eco_output ${select}_nor_0 Y eco_id_low_0]
-  set low_1 [::eco_output ${select}_nor_1 Y eco_id_low_1]
-  set low_2 [::eco_output ${select}_nor_2 Y eco_id_low_2]
-  set low_3 [::eco_output ${select}_nor_3 Y eco_id_low_3]
-  ::eco_connect ${select}_nand_0 A $low_0
-  ::eco_connect ${select}_nand_0 B $low_1
-  ::eco_connect ${select}_nand_1 A $low_2
-  ::eco_connect ${select}_nand_1 B $low_3
-  ::eco_connect ${select}_nor_4 A [::eco_output ${select}_nand_0 Y eco_id_high_0]
-  ::eco_connect ${select}_nor_4 B [::eco_output ${select}_nand_1 Y eco_id_high_1]
-  ::eco_connect ${select}_nand_2 A [::eco_output ${select}_nor_4 Y eco_id_zero]
-  ::eco_connect ${select}_nand_2 B [::address_bit 9]
-  set id_select_n [::eco_output ${select}_nand_2 Y eco_id_select_n]
-
-  set index 0
-  foreach bit $::revision_bits {
-    set flop  "registers/xrdata\\\[$bit\\\]\$_DFF_P_"
-    set mux   spare_regs_revision_mux_$index
-    set value [::eco_net_of $flop D]
-    ::eco_connect $mux A1 $value
-    ::eco_connect $mux S $id_select_n
-    ::eco_connect $flop D [::eco_output $mux X eco_id_revision_$bit]
-    incr index
+# Each address bit is tapped once for all its loads in this patch
+set uses [dict create 9 1 8 1 7 1 6 1 5 1 4 1 2 1 1 1 0 1]
+if {$patch eq "hold"} {
+  foreach bit {2 1 0} {
+    dict incr uses $bit
   }
 }
-puts "metal_eco: $::moved_pins pins moved, [llength $::touched_nets] nets to route"
+dict for {bit count} $uses {
+  set ::address_net($bit) [::tap_buffered "registers/request_addr\[$bit\]" $count ${select}_nand_0]
+}
+proc ::address {bit} {
+  return $::address_net($bit)
+}
+
+::eco_connect ${select}_nor_0 A [::address 8]
+::eco_connect ${select}_nor_0 B [::address 7]
+::eco_connect ${select}_nor_1 A [::address 6]
+::eco_connect ${select}_nor_1 B [::address 5]
+::eco_connect ${select}_nand_0 A [::eco_output ${select}_nor_0 Y eco_address_8_7_low]
+::eco_connect ${select}_nand_0 B [::eco_output ${select}_nor_1 Y eco_address_6_5_low]
+::eco_connect ${select}_nor_2 A [::eco_output ${select}_nand_0 Y eco_address_8_5_high]
+::eco_connect ${select}_nor_2 B [::address 4]
+::eco_connect ${select}_nand_1 A [::eco_output ${select}_nor_2 Y eco_group_control]
+::eco_connect ${select}_nand_1 B [::address 9]
+set control_n [::eco_output ${select}_nand_1 Y eco_control_n]
+::eco_connect ${select}_nor_3 A [::address 1]
+::eco_connect ${select}_nor_3 B [::address 0]
+::eco_connect ${select}_nor_4 A [::address 2]
+::eco_connect ${select}_nor_4 B $control_n
+::eco_connect ${select}_nand_2 A [::eco_output ${select}_nor_4 Y eco_id_control]
+::eco_connect ${select}_nand_2 B [::eco_output ${select}_nor_3 Y eco_address_1_0_low]
+set id_select_n [::eco_output ${select}_nand_2 Y eco_id_select_n]
+
+# Each revision bit set to 1 takes one multiplexer between the read value and
+# the read data register's D pin, whose A0 is tied high. The register is
+# clock-gated, so its D pin matters only on a load.
+set revision_bits $::env(METAL_ECO_REVISION_BITS)
+set mux 0
+foreach bit $revision_bits {
+  lassign [::eco_cut_d "registers/xrdata\[$bit\]"] flop value
+  ::eco_connect ${revision}_mux_$mux A1 $value
+  ::eco_connect ${revision}_mux_$mux S $id_select_n
+  ::eco_connect $flop D [::eco_output ${revision}_mux_$mux X eco_id_revision_$bit]
+  incr mux
+}
+
+# ------------------------------------------------------------------------------
+# Adaptation hold
+# ------------------------------------------------------------------------------
+
+if {$patch eq "hold"} {
+  # The multiplexers' A1 and S pins are on the cluster's low ties
+  set low [::pin_net ${revision}_mux_7 A1]
+  if {$fault eq "tie"} {
+    set low [::pin_net ${revision}_mux_7 A0]
+  }
+  foreach net [list $low [::pin_net ${revision}_mux_3 A1]] {
+    set driver [lindex [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? [[[$iterm getInst] getMaster] getName] : [continue]}}] 0]
+    if {$driver ne "sg13g2_tielo"} {
+      error "metal_eco: [$net getName] is driven by $driver, not a low tie"
+    }
+  }
+
+  # FROZEN select from the same control select and bits 2:0 high, built from
+  # multiplexers as AND gates
+  ::eco_connect ${revision}_mux_1 S  [::address 1]
+  ::eco_connect ${revision}_mux_1 A1 [::address 0]
+  ::eco_connect ${revision}_mux_1 A0 $low
+  ::eco_connect ${revision}_mux_2 S  [::address 2]
+  ::eco_connect ${revision}_mux_2 A1 [::eco_output ${revision}_mux_1 X eco_address_1_0_high]
+  ::eco_connect ${revision}_mux_2 A0 $low
+  ::eco_connect ${revision}_mux_3 S  $control_n
+  ::eco_connect ${revision}_mux_3 A0 [::eco_output ${revision}_mux_2 X eco_address_2_0_high]
+  set frozen_select [::eco_output ${revision}_mux_3 X eco_frozen_select]
+
+  # HOLD register: the select cluster's flip-flop, already on clk and the
+  # core reset, with three multiplexers as its load enable
+  set hold_flop ${select}_flop
+  set hold [::eco_output $hold_flop Q eco_hold]
+  ::eco_connect ${revision}_mux_5 S  [::tap registers/stat_write 1]
+  ::eco_connect ${revision}_mux_5 A1 [::tap "registers/stat_wdata\[16\]" 1]
+  ::eco_connect ${revision}_mux_5 A0 $hold
+  ::eco_connect ${revision}_mux_6 S  [::tap "registers/state\[1\]" 1]
+  ::eco_connect ${revision}_mux_6 A1 [::eco_output ${revision}_mux_5 X eco_hold_write_data]
+  ::eco_connect ${revision}_mux_6 A0 $hold
+  ::eco_connect ${revision}_mux_7 S  $frozen_select
+  ::eco_connect ${revision}_mux_7 A1 [::eco_output ${revision}_mux_6 X eco_hold_execute]
+  ::eco_connect ${revision}_mux_7 A0 $hold
+  ::eco_connect $hold_flop D [::eco_output ${revision}_mux_7 X eco_hold_next]
+
+  # Read-back on bit 16 of the read data register
+  lassign [::eco_cut_d "registers/xrdata\[16\]"] flop value
+  ::eco_connect ${revision}_mux_4 A0 $value
+  ::eco_connect ${revision}_mux_4 A1 $hold
+  ::eco_connect ${revision}_mux_4 S  $frozen_select
+  ::eco_connect $flop D [::eco_output ${revision}_mux_4 X eco_hold_read]
+
+  # Update-term gate in ec_sched. The pass's adapt flag feeds the bc_delta
+  # gates through a buffer tree that also reaches other loads. The gate
+  # drives the tree, and every other load moves to the flag's own net.
+  set adapt_register scheduler/rec_adapt
+  if {$fault eq "register"} {
+    set adapt_register scheduler/pass_adapt
+  }
+  set adapt [[[::register_inst $adapt_register] findITerm Q] getNet]
+  lappend ::taps [list $adapt_register [$adapt getName] 1]
+  ::eco_connect spare_sched_inv A $adapt
+  set adapt_n [::eco_output spare_sched_inv Y eco_adapt_n]
+  ::eco_connect spare_sched_nor A $adapt_n
+  ::eco_connect spare_sched_nor B $hold
+  set gated [::eco_output spare_sched_nor Y eco_adapt_gated]
+
+  # A leaf is a delta load if every endpoint within three cells of it is a
+  # D pin of bc_delta. The flip-flops reached are collected.
+  proc ::delta_leaf {iterm} {
+    set frontier [list [$iterm getInst]]
+    for {set depth 0} {$depth < 3 && [llength $frontier]} {incr depth} {
+      set next {}
+      foreach inst $frontier {
+        if {[[$inst getMaster] isSequential]} {
+          return 0
+        }
+        set net [::output_net $inst]
+        if {$net eq "NULL"} {
+          return 0
+        }
+        foreach load [$net getITerms] {
+          if {![$load isInputSignal]} {
+            continue
+          }
+          set sink [$load getInst]
+          if {[[$sink getMaster] isSequential]} {
+            if {![string match "scheduler/bc_delta*" [$sink getName]] || [[$load getMTerm] getName] ne "D"} {
+              return 0
+            }
+            dict set ::delta_flops [$sink getName] 1
+          } else {
+            lappend next $sink
+          }
+        }
+      }
+      set frontier $next
+    }
+    return [expr {[llength $frontier] == 0}]
+  }
+
+  # Leaves below a net through buffers
+  proc ::leaves {net} {
+    set leaves {}
+    foreach value [::value_nets $net] {
+      foreach load [$value getITerms] {
+        if {[$load isInputSignal] && ![::is_buffer [$load getInst]]} {
+          lappend leaves $load
+        }
+      }
+    }
+    return $leaves
+  }
+
+  # Each pin on the flag's net whose subtree holds a delta leaf moves to the
+  # gate, and the other leaves of that subtree move to the flag's net
+  set to_gate {}
+  set to_flag {}
+  foreach iterm [$adapt getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal] || [$inst getName] eq "spare_sched_inv"} {
+      continue
+    }
+    if {![::is_buffer $inst]} {
+      if {[::delta_leaf $iterm]} {
+        lappend to_gate $iterm
+      }
+      continue
+    }
+    set delta {}
+    set other {}
+    foreach leaf [::leaves [::output_net $inst]] {
+      if {[::delta_leaf $leaf]} {
+        lappend delta $leaf
+      } else {
+        lappend other $leaf
+      }
+    }
+    if {[llength $delta]} {
+      lappend to_gate $iterm
+      lappend to_flag {*}$other
+    }
+  }
+  if {$fault eq "gate"} {
+    set to_gate [lrange $to_gate 1 end]
+  }
+  foreach iterm $to_gate {
+    ::eco_connect [[$iterm getInst] getName] [[$iterm getMTerm] getName] $gated
+  }
+  foreach iterm $to_flag {
+    ::eco_connect [[$iterm getInst] getName] [[$iterm getMTerm] getName] $adapt
+  }
+
+  # Afterwards every leaf below the gate is a delta load, no leaf below the
+  # flag's net is, and the gate reaches all 24 bits
+  set ::delta_flops [dict create]
+  foreach leaf [::leaves $gated] {
+    if {![::delta_leaf $leaf]} {
+      error "metal_eco: [[$leaf getInst] getName] below the gate reaches more than bc_delta"
+    }
+  }
+  if {[dict size $::delta_flops] != 24} {
+    error "metal_eco: the gate reaches [dict size $::delta_flops] bits of bc_delta, not 24"
+  }
+  set reached $::delta_flops
+  set ::delta_flops [dict create]
+  foreach leaf [::leaves $adapt] {
+    if {[[$leaf getInst] getName] ne "spare_sched_inv" && [::delta_leaf $leaf]} {
+      error "metal_eco: [[$leaf getInst] getName] still takes the ungated flag to bc_delta"
+    }
+  }
+  for {set bit 0} {$bit < 24} {incr bit} {
+    lappend ::rewired "scheduler/bc_delta\[$bit\]"
+  }
+}
+
+if {$fault eq "moved"} {
+  set victim [::instance ${select}_nand_0]
+  $victim setPlacementStatus PLACED
+  $victim setLocation {*}[lmap value [$victim getLocation] {expr {$value + 480}}]
+}
+puts "metal_eco: $::moved_pins pins moved, [llength $::touched_nets] nets to route, [llength $::used_spares] spares used"
+
+# ------------------------------------------------------------------------------
+# Checks of the edits
+# ------------------------------------------------------------------------------
+
+# Every rewired register is one whose next state the RTL change alters, the
+# patch alters every such register and builds every added one, and every tap
+# is the value of a register that feeds a difference
+set built [expr {$patch eq "hold" ? "registers/hold" : ""}]
+foreach register $::rewired {
+  if {$register ni $::synth_difference(changed)} {
+    error "metal_eco: the patch changes the next state of $register, which the synthesized difference leaves alone"
+  }
+}
+foreach register $::synth_difference(changed) {
+  if {$register ni $::rewired} {
+    error "metal_eco: the synthesized difference changes $register, which the patch leaves alone"
+  }
+}
+if {[lsort $::synth_difference(added)] ne [lsort $built] || [llength $::synth_difference(removed)] || [llength $::synth_difference(gate)]} {
+  error "metal_eco: the synthesized difference adds {$::synth_difference(added)}, removes {$::synth_difference(removed)} and changes the clock gates {$::synth_difference(gate)}; the patch builds {$built} alone"
+}
+foreach tap $::taps {
+  lassign $tap register net count
+  if {$register ni $::synth_difference(support)} {
+    error "metal_eco: the patch taps $register ($net), which feeds no difference in the synthesized trees"
+  }
+}
+puts "metal_eco: [llength $::rewired] registers rewired and [llength $built] built, as the synthesized difference gives; [llength $::taps] taps on its support"
 
 # A tie whose loads have all moved is left with an open output, because the
 # router cannot route a net of one pin (DRT-0222)
 foreach net $::touched_nets {
-  set loads 0
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
-      incr loads
-    }
-  }
-  if {!$loads && ![llength [$net getBTerms]]} {
+  if {![::loads $net] && ![llength [$net getBTerms]]} {
     $net setDoNotTouch 0
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
@@ -175,19 +586,21 @@ foreach net $::touched_nets {
   }
 }
 
-# No buffer can be added, so a tapped net must stay within the fanout limit
+# No buffer can be added, so a touched net must stay within the load limit
+if {$fault eq "loads"} {
+  set ::load_limit 3
+}
 foreach net $::touched_nets {
-  set loads 0
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal] && ![string match sg13g2_antenna* [[[$iterm getInst] getMaster] getName]]} {
-      incr loads
-    }
+  set loads [::loads $net]
+  puts [format "metal_eco: %-44s %d loads" [$net getName] $loads]
+  if {$loads > $::load_limit && ![string match spare_*_tie_net_* [$net getName]]} {
+    error "metal_eco: [$net getName] has $loads loads, over the limit of $::load_limit"
   }
-  puts [format "metal_eco: %-40s %d loads" [$net getName] $loads]
   if {$loads > 8} {
     error "metal_eco: [$net getName] has $loads loads, over the fanout limit of 8"
   }
 }
+::check_cells $cells_before "after the edits"
 
 # ------------------------------------------------------------------------------
 # Routing
@@ -201,32 +614,51 @@ foreach net $::touched_nets {
 }
 global_route -end_incremental
 
-set route_args [list -output_drc $::env(REPORTS_DIR)/6_0_metal_eco_drc.rpt -verbose 1]
-if {[info exists ::env(OR_SEED)]} {
-  lappend route_args -or_seed $::env(OR_SEED)
-}
-detailed_route {*}$route_args
-
-# A metal-only change cannot add diodes, so antenna misses are mended by
-# jumpers to a higher layer alone, and any left stop the stage
-for {set pass 0} {$pass < 2 && [check_antennas]} {incr pass} {
-  repair_antennas -jumper_only
+# The planted fault of the fill check needs no routing
+if {$fault ne "fill"} {
+  set route_args [list -output_drc $::env(REPORTS_DIR)/6_0_metal_eco_drc.rpt -verbose 1]
+  if {[info exists ::env(OR_SEED)]} {
+    lappend route_args -or_seed $::env(OR_SEED)
+  }
   detailed_route {*}$route_args
+
+  # A metal-only change cannot add diodes, so antenna misses are mended by
+  # jumpers to a higher layer alone, and any left stop the stage
+  for {set pass 0} {$pass < 2 && [check_antennas]} {incr pass} {
+    repair_antennas -jumper_only
+    detailed_route {*}$route_args
+  }
+  set antenna_nets [check_antennas]
+  if {$antenna_nets} {
+    error "metal_eco: $antenna_nets nets break the antenna rule, and no diode can be added"
+  }
+  filler_placement $::env(FILL_CELLS)
+} else {
+  filler_placement $::env(FILL_CELLS)
+  set victim [lindex [lmap inst [$block getInsts] {expr {[[$inst getMaster] getType] eq "CORE_SPACER" ? $inst : [continue]}}] 0]
+  $victim setPlacementStatus PLACED
+  $victim setLocation {*}[lmap value [$victim getLocation] {expr {$value + 480}}]
 }
-set antenna_nets [check_antennas]
-if {$antenna_nets} {
-  error "metal_eco: $antenna_nets nets break the antenna rule, and no diode can be added"
+if {[::eco_fill] ne $fill_before} {
+  error "metal_eco: fill differs from the released database ([llength $fill_before] cells before, [llength [::eco_fill]] after)"
 }
-filler_placement $::env(FILL_CELLS)
 check_placement
 global_connect
-set fill_after [::eco_fill]
-if {$fill_after ne $fill_before} {
-  error "metal_eco: fill differs from the released database ([llength $fill_before] cells before, [llength $fill_after] after)"
+::check_cells $cells_before "after routing"
+
+# Spares used, by cell type
+set report [open $::env(REPORTS_DIR)/6_0_metal_eco_spares.txt w]
+foreach name [lsort $::used_spares] {
+  set inst [::instance $name]
+  set pins {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] eq "SIGNAL" && [$iterm getNet] ne "NULL"} {
+      lappend pins "[[$iterm getMTerm] getName]=[[$iterm getNet] getName]"
+    }
+  }
+  puts $report "$name [[$inst getMaster] getName] [join $pins { }]"
 }
-if {[llength [$block getInsts]] != $instances_before} {
-  error "metal_eco: the instance count changed from $instances_before to [llength [$block getInsts]]"
-}
+close $report
 
 write_db $output_dir/6_1_fill.odb
 file copy -force $input_dir/6_final.sdc $output_dir/6_1_fill.sdc
