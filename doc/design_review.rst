@@ -708,3 +708,178 @@ stays planned until its run or check passes.
        directly.
      - trial metal-only change on r16 (pass: tapped address nets at 4 to 7
        loads, sign-off electrical not run on the trial)
+
+Metal-only change of release 1.2.1
+==================================
+
+The adaptation hold of release 1.2.1, made in the metal layers alone, was given
+one fresh reading of the requirements, the plan of release 1.2.1 with the five
+findings of its review, the new text of the interface (sections 3.1, 3.2, 9.2,
+9.4 and 10) and of the specification (sections 3.3 and 8.5), and the RTL
+change since release 1.2. Cases were worked through them: ``HOLD`` writes at
+the edges around ``D + 8``, a rollback during a hold, an impulse with and
+without a rewrite of ``CKPT_INTERVAL``, each reset alone in mid-traffic with
+``HOLD`` set and an access in the first cycle after it, reads of ``ID`` and
+``FROZEN`` while a statistics read is in flight, the unreachable states that
+``equiv`` compares, the fanout, antenna and hold limits of the new wires, and
+scan. The round trip of two writes through the crossing was counted edge by
+edge from the RTL, and pin limits were read from the kit's slow Liberty. No
+layout, proof or simulation was run for this review. Rows R6-1 to R6-5 restate
+the findings of the plan's review with their fix as now planned, rows R6-6 to
+R6-8 are new, and every row stays planned until its run or check passes.
+
+.. list-table:: Review findings of the metal-only change
+   :header-rows: 1
+   :widths: 7 35 9 33 16
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R6-1
+     - The working tree now holds the RTL of release 1.2.1. A base built from
+       it maps the ``HOLD`` register and its gates as new cells and places
+       every other cell anew, so ``frozen`` fails ``base_layers`` on nearly
+       every cell of r17. A base taken from history cannot be built in a
+       clone that lacks release 1.2's commit (a shallow clone), and can
+       differ from r17 at another thread count or tool build.
+     - high
+     - The base is built by release 1.2's own Makefile, flow and RTL, checked
+       out from commit 54236c7 into the build folder at r17's thread count,
+       and its final database is compared with the checksum of r17's that the
+       repository records. The build stops with a plain message on a mismatch
+       or a missing commit, and the README says that a release sign-off needs
+       a clone with its history. The tree's RTL serves only ``files.synth``,
+       the sky130 level and kit equivalence. The requirements' form of an ECO
+       (frozen RTL and scripts left in the tree, the change as a patch in
+       ``eco/``) would need no history, so the README and the release notes
+       state the departure.
+     - planned: base build in a clean clone (checksum equal to r17's) and in
+       a shallow clone (stops with its message), ``frozen`` of release 1.2.1
+       with ``base_layers``
+   * - R6-2
+     - If the revision and the ``HOLD`` read-back sat in the read multiplexer,
+       the start state STATS with ``stat_done`` high and ``request_addr`` at
+       0x200, which no transfer reaches, would give ``stat_rdata[8]`` as the
+       RTL's next ``xrdata[8]`` but 1 from the revision multiplexer at the D
+       pin. At 0x207 the RTL would give ``stat_rdata[16]`` and the patch
+       ``HOLD``. ``equiv`` and ``rtl`` compare next states from such starts
+       and fail.
+     - high
+     - The RTL forces bit 8 and replaces bit 16 of the read data register's
+       next value by the request address alone, after the statistics choice,
+       as the multiplexers at the D pins do. Both selects decode
+       ``request_addr`` with bit 3 left out, as the read decode does, and
+       ``HOLD`` loads on the RTL's write decode (EXECUTE, write and the
+       ``FROZEN`` select). The patch takes the same terms from the request
+       address registers and the same write decode.
+     - planned: ``equiv`` of the revision patch alone against the
+       resynthesized revision RTL, then ``equiv`` and ``rtl`` of release
+       1.2.1
+   * - R6-3
+     - ``CKPT_INTERVAL`` is 4 on line 9. Its clean checkpoint pass *k* leaves
+       slot ``L-1`` with the set from before pass *k*. ``HOLD`` takes effect
+       from pass ``k+2``, and an impulse on line 9 after pass ``k+3`` marks a
+       rollback. The restore pass then undoes passes *k* and ``k+1``, both
+       adapted before the hold, although software asked for the filter to
+       stand still. A rollback brings back the held set only after a held
+       checkpoint pass.
+     - medium
+     - None in the design, because the guard, checkpoints and rollbacks run
+       as before. The interface (section 9.4) states that a rollback during a
+       hold can restore a checkpoint from before the hold, and gives the
+       sequence that keeps the coefficients (row R6-6).
+     - planned: bench part for ``HOLD``, an impulse on a line with
+       ``V >= 1`` before and after its first held checkpoint, residuals
+       checked against the model
+   * - R6-4
+     - Release 1.2 ignored every write to ``FROZEN``. In release 1.2.1 a
+       write with bit 16 set, such as the all-ones word of a register walk,
+       holds the adaptation of every line while residuals and statistics go
+       on, and only ``FROZEN`` shows it. With ``HOLD`` at 0 the ports match
+       release 1.2 apart from the revision.
+     - low
+     - None in the design. The interface gives bit 16 as read-write, and the
+       release notes and integration notes say that a write to ``FROZEN`` is
+       no longer ignored. The bench checks the revision as 1 and, in its part
+       for ``HOLD``, that a write of ``FROZEN`` with bits 15:0 set and bit 16
+       clear changes nothing.
+     - planned: every run of the bench on the RTL and both netlists of
+       release 1.2.1, with only the revision field changed, and the part for
+       ``HOLD``
+   * - R6-5
+     - The mutants check of release 1.2 stopped the proofs of draws 1, 2, 25
+       and 26 on a CPU limit of 20 s with ``patience`` at 4. If that limit is
+       fixed in the proof command, a larger ``patience`` decides none of
+       them, while a kept key multiplies every tool's time-out in every later
+       run, and a failing ``equiv`` can already take over an hour.
+     - low
+     - One trial with a larger ``patience`` runs on release 1.2's RTL in its
+       own output folder. It is stopped and recorded as soon as its proof
+       commands show the same CPU limit, and the key is kept, with its reason
+       beside it, only if the check decides a survivor. The draws of release
+       1.2.1 can also land in the new ``HOLD`` logic, whose mutants the bench
+       must catch (row R6-7).
+     - planned: run record of the trial (proof command lines with their CPU
+       limit, verdict of each survivor), mutants check of release 1.2.1
+   * - R6-6
+     - Section 9.4 says that after ``HOLD`` and a write of ``CKPT_INTERVAL``
+       an event freezes the line on its live slot and marks no rollback. The
+       pass keeps its kind under a hold, so checkpoint passes go on. With the
+       interval written back as 2, two held adapting passes later *V* is 1,
+       and an impulse marks a rollback, counted in word 18 and shown in
+       ``LINE_STATE`` bit 1, although the restore copies the same set. A
+       rollback pending when ``HOLD`` is set still restores an older set. The
+       sequence also holds by one edge only. The last pass that sampled
+       ``HOLD`` at 0 ends 20 edges after the ``HOLD`` write at the latest, and
+       a second write is performed at least 20 edges after the first at
+       exactly 50 MHz. A fabric clock slightly fast gives 19, and a
+       checkpoint pass that adapted then adds its checkpoint after the clear.
+     - medium
+     - Section 9.4 is rewritten. Checkpoint passes go on under a hold and
+       copy the held set, so a rollback marked during the hold restores the
+       held coefficients once a checkpoint has been counted after the write
+       of ``CKPT_INTERVAL``. A checkpoint pass that adapted before the hold
+       took effect and completes after the clear also holds the held set,
+       because the line's next pass is held, so the sequence does not depend
+       on the gap between the two writes. A rollback pending when
+       ``CKPT_INTERVAL`` is written still restores the older checkpoint, and
+       the section says so.
+     - planned: bench part for ``HOLD``, impulses after two held adapting
+       passes with the interval written back as 2 and as 0, one on a line
+       with a rollback pending, and the interval write right after ``HOLD``
+       at every phase of a checkpoint pass
+   * - R6-7
+     - The planned bench part for ``HOLD`` drives an impulse under a hold and
+       reads revision 1, but takes no reset. A mutant that drops the reset of
+       ``HOLD`` then survives, because the bench never sets it before a core
+       reset, and the requirement to test each reset alone in mid-traffic,
+       with an access in the first cycle after it, is unmet for the new
+       register. The outcome of a ``HOLD`` write at ``D + 7`` against
+       ``D + 8`` is given to the edge and driven by nothing.
+     - medium
+     - The part for ``HOLD`` sets it in mid-traffic and then takes a core
+       reset alone (bit 16 of ``FROZEN`` reads 0 from edge *S* on and the
+       next passes adapt) and a fabric reset alone during a ``HOLD`` write
+       (the write completes and ``HOLD`` stays 1). It writes ``FROZEN`` in the
+       first cycle after each reset (ERROR before *S*, performed after the
+       fabric reset) and sweeps a ``HOLD`` write across ``D + 8`` at both
+       fabric-clock parities, as ``step_race`` does for ``STEP``.
+     - planned: bench part for ``HOLD``, coverage and mutants of release
+       1.2.1
+   * - R6-8
+     - ``HOLD`` is outside every chain, and its load enable follows the
+       scanned state and request registers. In capture it is an unknown,
+       which reaches the 24 ``bc_delta`` inputs through the term gate
+       whenever ``pass_adapt`` is 1. Stuck-at faults on the path from the
+       update-term product into ``bc_delta`` can then no longer be detected
+       in one capture.
+     - low
+     - None in the layers, since no spare has a scan input. The integration
+       notes list ``HOLD`` as a register outside the chains, unknown after a
+       shift until a core reset, and the ``bc_delta`` inputs that it masks,
+       so that test generation can load it through its write decode or count
+       those faults as untestable.
+     - planned: scan shift simulation of the patched netlist through every
+       chain (lengths as in release 1.2), integration notes of release 1.2.1

@@ -533,20 +533,21 @@ Adaptation hold
 ---------------
 
 While ``HOLD`` is 1, the update term of every pass is zero, as if every line's
-``STEP`` were 0. Coefficients then change only by restores, and every other
-function runs as with ``HOLD`` at 0: the impulse guard, freezes, checkpoint
-passes, rollbacks, the statistics and the residuals. Writing ``HOLD`` back to 0
-resumes adaptation with every ``STEP`` as it was. A write to ``FROZEN`` changes
-only bit 16, and bits 15:0 stay read-only. ``HOLD`` is cleared by a core reset
-and kept through a fabric reset.
+``STEP`` were 0. The live coefficients then change only by restore passes, and
+every other function runs as with ``HOLD`` at 0: the impulse guard, freezes,
+checkpoint passes, rollbacks, the statistics and the residuals. Writing
+``HOLD`` back to 0 resumes adaptation with each line's ``STEP`` as it then
+stands. A write to ``FROZEN`` changes only bit 16, and bits 15:0 stay
+read-only. Section 10 gives the pass at which a write of ``HOLD`` takes effect.
 
-The update term of a pass samples ``HOLD`` at edge ``D + 8`` of the pass
-(section 10). A rollback during a hold restores the newest checkpoint before
-the event, which may have been taken before the hold. Software that needs
-the coefficients unchanged through an impulse therefore sets ``HOLD`` and
-then writes ``CKPT_INTERVAL``, which sets *V* = 0 on every line. An event
-during the hold then freezes the line on its live slot, and no rollback is
-marked.
+Checkpoint passes go on during a hold, and each copies the live set as held.
+A rollback during a hold therefore restores the held coefficients if the
+newest checkpoint was taken during the hold, and an older set if it was taken
+before. Software that needs the coefficients unchanged through an impulse
+sets ``HOLD`` and then writes ``CKPT_INTERVAL``, which sets *V* = 0 on every
+line. Every checkpoint counted after that write holds the held set. A
+rollback that was already pending when ``CKPT_INTERVAL`` was written still
+restores the older checkpoint.
 
 Requests that meet
 ==================

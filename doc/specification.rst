@@ -154,7 +154,8 @@ Bit 16 of ``FROZEN``, ``HOLD``, stops the adaptation of every line at once
 broadcast at ``D + 8``, and while ``HOLD`` is 1 it loads zero instead, as for
 a line whose ``STEP`` is 0. The pass keeps its kind, so the lanes leave their
 write enables low for the zero term, checkpoint passes still copy the live
-set, and the statistics count adapting and checkpoint passes as before.
+set, the interval count still advances on adapting passes, and the statistics
+count checkpoint passes as before.
 ``HOLD`` is sampled only at ``D + 8``, so a write of ``HOLD`` takes effect for
 a whole pass and never for part of one. A write performed at ``D + 8`` or
 later takes effect from the next pass.
