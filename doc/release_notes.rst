@@ -4,6 +4,55 @@ Galah-EC release notes
 
 .. sectnum::
 
+Release 1.2.1
+=============
+
+Release 1.2.1 adds ``HOLD``, bit 16 of ``FROZEN``, which stops the adaptation
+of every line at once, and sets the revision in ``ID`` to 1. The change is
+made in the metal layers alone through the spare cells of release 1.2, whose
+base layers it keeps exactly, and the changed RTL is proved equal to the
+changed layout.
+
+Changes
+-------
+
+The changes of release 1.2.1 and their reasons are listed below.
+
+.. list-table:: Changes since release 1.2
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Change
+     - Reason
+   * - ``HOLD`` (``FROZEN`` bit 16, read-write, cleared by a core reset):
+       while it is 1 the update term of every pass is zero, sampled at
+       ``D + 8`` (interface, section 9.4)
+     - Software stops and resumes all sixteen lines with one transfer,
+       instead of sixteen ``STEP`` writes that it must save and restore
+   * - ``ID`` reads 0x4543_0108 (revision 1)
+     - The revision of this release
+   * - A write to ``FROZEN`` is no longer ignored: bit 16 takes the written
+       value
+     - ``HOLD`` is read-write. Software that wrote ``FROZEN`` with bit 16
+       set (a register walk, say) now holds the adaptation
+   * - ``make base`` builds the base layers from commit 54236c7 of release
+       1.2 and checks their checksum, ``make difference`` proves which
+       registers the RTL change alters, and ``make metal`` makes the change
+       through 24 spares (specification, section 12)
+     - The base layers must be exactly release 1.2's, and each edit of the
+       change must follow from the RTL
+   * - ``make signoff`` judges the changed layout against the changed RTL,
+       with ``frozen`` against the rebuilt base
+     - The release is signed off as a metal-only change
+   * - A clone of the repository must hold the history back to commit
+       54236c7, or ``make base`` stops
+     - The base layers are built from that commit
+   * - The testbench's ``errors`` run gains the part ``hold``, and its AHB
+       master no longer replaces a transfer held in wait states by the next
+       one
+     - ``HOLD`` needs its own tests, and the bench had silently dropped 6 of
+       the 8 back-to-back transfers of ``errors``
+
 Release 1.2
 ===========
 

@@ -796,6 +796,9 @@ in the read decode, and the word 0x820 that it would add is unmapped in
 data ahead of one bit of ``xrdata[15:8]`` at its D pin, with the read data on
 A1, the select on S and its tied-high A0 passed when ``ID`` is read. The D pin
 can be cut because ``xrdata`` loads through a gated clock.
+Release 1.2.1 uses the select cluster for the control-group select as well,
+and the revision multiplexers for the ``FROZEN`` select and ``HOLD``, as
+section 12 gives.
 
 Gate inputs are tied through shared tie cells of at most eight loads, and
 outputs are left open. The gates and ties are ``dont_touch``, set after the
@@ -2352,3 +2355,135 @@ fell from 0.1 to 0.05 ns on an extraction that matches sign-off's. That
 leaves 480 cells under the bound of 50,000 for the repair of a later layout.
 The register skew is that of section 9.5, read by the same script on the
 final databases of both releases.
+
+Metal-only change of release 1.2.1
+==================================
+
+Release 1.2.1 adds ``HOLD`` (section 3.3) and sets the revision in ``ID`` to 1
+by a change in the metal layers alone. Its base layers are exactly those of
+release 1.2, and the changed RTL is proved equal to the changed layout.
+
+Base layers
+-----------
+
+``make base`` takes the tree of commit 54236c7, the release commit of release
+1.2, into the build folder and builds its layout with that commit's own
+Makefile, flow and RTL at 8 threads, as run r17 did. The final database of its
+ECO stage must have the SHA-256 that ``runs/base_checksum.txt`` records, and
+the build stops with a plain message on a mismatch or in a clone that lacks
+the commit, so a release sign-off needs a clone with its history. A database
+with the recorded checksum is kept, because the commit cannot change. The
+changed RTL is synthesized on its own as ``files.synth`` for ``equiv``, and
+it feeds the sky130 level and the kit equivalence.
+
+Patch
+-----
+
+The change is made by ``make metal`` (``flow/metal_eco.tcl``) on the base's
+final database, as flow variant ``metal``. Its edits follow from the
+synthesized difference between the two RTL trees, which ``make difference``
+(``scripts/synth_difference.py``) writes. That script cuts each changed unit
+of both synthesized netlists at its flip-flops and clock gates and proves
+every register's next state equal or not. The difference of release 1.2.1 is
+``xrdata[8]``, ``xrdata[16]`` and the 24 bits of ``bc_delta`` changed and the
+register ``hold`` added, with 391 registers in their support.
+
+The stage finds every net by query: a register by its instance name, and its
+value on the register's Q net or on a net below it through buffers. It taps
+no net past seven loads, and a register whose nets are full is tapped once
+through the nearest free spare buffer. Every register that it rewires must be
+changed in the difference, every changed register must be rewired, the added
+register must be the one that it builds, and every tap must be in the
+support. The pass's adapt flag reaches the gates of ``bc_delta`` through a
+buffer tree that also feeds the guard and the scan chain, so the gate drives
+only the pins whose subtrees reach ``bc_delta`` alone, and a buffer with both
+kinds below it keeps its net while its ``bc_delta`` pins move behind a second
+gate. ``HOLD`` crosses about 650 um to the cluster of ``ec_sched`` and ends
+there on the inverter alone, whose input gate allows the longest wire under
+the antenna rule (about 480 um of Metal2, against 240 um for a NAND2 or NOR2
+input). Afterwards every load below the gates must reach ``bc_delta`` alone and
+all 24 bits, and no load below the flag may reach it. Antenna misses are
+mended by jumpers on the global routes and again after detailed routing, and
+any left stop the stage. Fill is placed again and must equal the base's, and
+the stage stops on any cell added, moved, resized or removed. Each of these
+checks was seen to stop the stage on a planted fault (run record r18).
+
+The spare cells that the patch uses are listed below. Address bits are those
+of the request copy ``request_addr``, whose flip-flops drive the nets
+``stat_addr[8:0]`` and ``registers/request_addr[9]``.
+
+.. list-table:: Spare cells used by release 1.2.1
+   :header-rows: 1
+   :widths: 26 20 54
+
+   * - Spare
+     - Function
+     - Pins
+   * - ``regs_select_nor_0``, ``nor_1``
+     - address bits 8:5 low
+     - bits 8 and 7, bits 6 and 5
+   * - ``regs_select_nand_0``
+     - any of bits 8:5 high
+     - outputs of ``nor_0`` and ``nor_1``
+   * - ``regs_select_nor_2``
+     - control group
+     - ``nand_0``, bit 4
+   * - ``regs_select_nand_1``
+     - control select, active low
+     - ``nor_2``, bit 9
+   * - ``regs_select_nor_3``
+     - bits 1:0 low
+     - bit 1, bit 0 through ``grid_5_3_buf``
+   * - ``regs_select_nor_4``
+     - control select and bit 2 low
+     - bit 2, ``nand_1``
+   * - ``regs_select_nand_2``
+     - ``ID`` select, active low
+     - ``nor_4``, ``nor_3``
+   * - ``regs_revision_mux_0``
+     - revision bit 8 at ``xrdata[8]``
+     - S ``nand_2``, A1 read value, A0 high, X to the D pin
+   * - ``regs_revision_mux_1``, ``mux_2``
+     - bits 2:0 high
+     - S bit 1, A1 bit 0; S bit 2, A1 ``mux_1``; A0 low
+   * - ``regs_revision_mux_3``
+     - ``FROZEN`` select
+     - S ``nand_1``, A0 ``mux_2``, A1 low
+   * - ``regs_select_flop``
+     - ``HOLD``
+     - D ``mux_7``, Q to the ``HOLD`` loads, clock and core reset as built
+   * - ``regs_revision_mux_5``
+     - write data of ``HOLD``
+     - S request write, A1 ``request_wdata[16]``, A0 ``HOLD``
+   * - ``regs_revision_mux_6``
+     - write in state EXECUTE
+     - S ``state[1]``, A1 ``mux_5``, A0 ``HOLD``
+   * - ``regs_revision_mux_7``
+     - load enable of ``HOLD``
+     - S ``mux_3``, A1 ``mux_6``, A0 ``HOLD``
+   * - ``regs_revision_mux_4``
+     - read-back at ``xrdata[16]``
+     - S ``mux_3``, A1 ``HOLD``, A0 read value, X to the D pin
+   * - ``grid_5_3_buf``
+     - second copy of address bit 0
+     - A ``stat_addr[0]``, X to ``nor_3`` and ``mux_1``
+   * - ``sched_inv``
+     - ``HOLD`` inverted beside ``ec_sched``
+     - A ``HOLD``
+   * - ``sched_nand``, ``sched_nor``
+     - gated adapt flag
+     - ``rec_adapt`` (the pass's adapt flag) and ``sched_inv``; NOR2 with B
+       low as an inverter; Y to three loads of ``bc_delta``
+   * - ``sched_mux``
+     - gated branch of the adapt flag
+     - S ``sched_inv``, A1 the branch net, A0 low; X to seven loads of
+       ``bc_delta``
+
+In all, 22 spares are used: six NOR2, four NAND2, nine multiplexers, one
+inverter, one buffer and one flip-flop. The base layers keep 252 spares for
+later changes: 31 NAND2, 31 NOR2, 31 inverters, 31 buffers, 32 delay cells,
+31 multiplexers, 16 AOI21, 16 OAI21 and 33 flip-flops. The ties of the select
+cluster lose all their loads, and their nets are removed because the router
+cannot route a net of one pin. ``HOLD`` is a spare flip-flop, so it has no scan
+input and joins no chain, like every spare.
+

@@ -417,10 +417,20 @@ if {$patch eq "hold"} {
   }
   set adapt [[[::register_inst $adapt_register] findITerm Q] getNet]
   lappend ::taps [list $adapt_register [$adapt getName] 1]
-  ::eco_connect spare_sched_inv A $adapt
-  set adapt_n [::eco_output spare_sched_inv Y eco_adapt_n]
-  ::eco_connect spare_sched_nor A $adapt_n
-  ::eco_connect spare_sched_nor B $hold
+
+  # HOLD crosses about 650 um to the cluster, so its only load there is the
+  # inverter, whose input gate allows the longest wire under the antenna
+  # rule. The gate is NAND2 and NOR2 with its B tied low as an inverter.
+  set sched_low [::pin_net spare_sched_nor B]
+  set driver [lindex [lmap iterm [$sched_low getITerms] {expr {[$iterm isOutputSignal] ? [[[$iterm getInst] getMaster] getName] : [continue]}}] 0]
+  if {$driver ne "sg13g2_tielo"} {
+    error "metal_eco: [$sched_low getName] is driven by $driver, not a low tie"
+  }
+  ::eco_connect spare_sched_inv A $hold
+  set hold_n [::eco_output spare_sched_inv Y eco_hold_n]
+  ::eco_connect spare_sched_nand A $adapt
+  ::eco_connect spare_sched_nand B $hold_n
+  ::eco_connect spare_sched_nor A [::eco_output spare_sched_nand Y eco_adapt_held_n]
   set gated [::eco_output spare_sched_nor Y eco_adapt_gated]
 
   # A leaf is a delta load if every endpoint within three cells of it is a
@@ -470,60 +480,83 @@ if {$patch eq "hold"} {
     return $leaves
   }
 
-  # Each pin on the flag's net whose subtree holds a delta leaf moves to the
-  # gate, and the other leaves of that subtree move to the flag's net
-  set to_gate {}
-  set to_flag {}
-  foreach iterm [$adapt getITerms] {
-    set inst [$iterm getInst]
-    if {![$iterm isInputSignal] || [$inst getName] eq "spare_sched_inv"} {
-      continue
-    }
-    if {![::is_buffer $inst]} {
-      if {[::delta_leaf $iterm]} {
-        lappend to_gate $iterm
-      }
-      continue
-    }
+  # Pins of a net by their subtree: delta leaves and buffers with only delta
+  # leaves below them, and buffers whose subtree also holds other loads
+  proc ::partition {net skip} {
     set delta {}
-    set other {}
-    foreach leaf [::leaves [::output_net $inst]] {
-      if {[::delta_leaf $leaf]} {
-        lappend delta $leaf
-      } else {
-        lappend other $leaf
+    set mixed {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || [$inst getName] in $skip} {
+        continue
+      }
+      if {![::is_buffer $inst]} {
+        if {[::delta_leaf $iterm]} {
+          lappend delta $iterm
+        }
+        continue
+      }
+      set kinds {}
+      foreach leaf [::leaves [::output_net $inst]] {
+        lappend kinds [::delta_leaf $leaf]
+      }
+      if {1 in $kinds && 0 in $kinds} {
+        lappend mixed $inst
+      } elseif {1 in $kinds} {
+        lappend delta $iterm
       }
     }
-    if {[llength $delta]} {
-      lappend to_gate $iterm
-      lappend to_flag {*}$other
-    }
+    return [list $delta $mixed]
   }
+
+  # The pure delta pins of the flag's net move behind the gate. A buffer
+  # whose subtree also reaches other loads stays, and its own delta pins move
+  # behind a second gate, the cluster's multiplexer with A1 low, so that no
+  # other load moves.
+  set gate_skip {spare_sched_nand spare_sched_mux}
+  lassign [::partition $adapt $gate_skip] to_gate mixed
   if {$fault eq "gate"} {
     set to_gate [lrange $to_gate 1 end]
   }
   foreach iterm $to_gate {
     ::eco_connect [[$iterm getInst] getName] [[$iterm getMTerm] getName] $gated
   }
-  foreach iterm $to_flag {
-    ::eco_connect [[$iterm getInst] getName] [[$iterm getMTerm] getName] $adapt
+  set gates [list $gated]
+  if {[llength $mixed] > 1} {
+    error "metal_eco: [llength $mixed] buffers below $adapt_register reach both bc_delta and other loads, one gate is left"
+  }
+  foreach buffer $mixed {
+    set branch [::output_net $buffer]
+    lassign [::partition $branch $gate_skip] branch_delta branch_mixed
+    if {[llength $branch_mixed]} {
+      error "metal_eco: [$buffer getName] has buffers below it that reach both bc_delta and other loads"
+    }
+    ::eco_connect spare_sched_mux A1 $branch
+    ::eco_connect spare_sched_mux A0 $sched_low
+    ::eco_connect spare_sched_mux S $hold_n
+    set branch_gated [::eco_output spare_sched_mux X eco_adapt_gated_branch]
+    foreach iterm $branch_delta {
+      ::eco_connect [[$iterm getInst] getName] [[$iterm getMTerm] getName] $branch_gated
+    }
+    lappend gates $branch_gated
   }
 
-  # Afterwards every leaf below the gate is a delta load, no leaf below the
-  # flag's net is, and the gate reaches all 24 bits
+  # Afterwards every leaf below a gate is a delta load, no leaf below the
+  # flag's net is, and the gates reach all 24 bits
   set ::delta_flops [dict create]
-  foreach leaf [::leaves $gated] {
-    if {![::delta_leaf $leaf]} {
-      error "metal_eco: [[$leaf getInst] getName] below the gate reaches more than bc_delta"
+  foreach gate $gates {
+    foreach leaf [::leaves $gate] {
+      if {![::delta_leaf $leaf]} {
+        error "metal_eco: [[$leaf getInst] getName] below [$gate getName] reaches more than bc_delta"
+      }
     }
   }
   if {[dict size $::delta_flops] != 24} {
-    error "metal_eco: the gate reaches [dict size $::delta_flops] bits of bc_delta, not 24"
+    error "metal_eco: the gates reach [dict size $::delta_flops] bits of bc_delta, not 24"
   }
-  set reached $::delta_flops
   set ::delta_flops [dict create]
   foreach leaf [::leaves $adapt] {
-    if {[[$leaf getInst] getName] ne "spare_sched_inv" && [::delta_leaf $leaf]} {
+    if {[[$leaf getInst] getName] ni $gate_skip && [::delta_leaf $leaf]} {
       error "metal_eco: [[$leaf getInst] getName] still takes the ungated flag to bc_delta"
     }
   }
@@ -622,15 +655,63 @@ if {$fault ne "fill"} {
   }
   detailed_route {*}$route_args
 
-  # A metal-only change cannot add diodes, so antenna misses are mended by
-  # jumpers to a higher layer alone, and any left stop the stage
-  for {set pass 0} {$pass < 2 && [check_antennas]} {incr pass} {
-    repair_antennas -jumper_only
+  # A metal-only change cannot add diodes, and jumpers placed after detailed
+  # routing changed nothing here. A rerouted net that breaks the antenna rule
+  # gets the input of the nearest free spare inverter, multiplexer select or
+  # buffer beside each failing pin, whose gate area shares the charge of the
+  # wire, and is routed again. The spare's output stays open, as every
+  # spare's does.
+  set report $::env(REPORTS_DIR)/6_0_metal_eco_antenna_first.rpt
+  if {[check_antennas -report_violating_nets -report_file $report]} {
+    set failing {}
+    set net_name ""
+    set pin_name ""
+    set handle [open $report]
+    foreach line [split [read $handle] \n] {
+      if {[regexp {^Net: (\S+)} $line -> net_name]} {
+        continue
+      }
+      if {[regexp {^\s+Pin:\s+(\S+)/(\S+) } $line -> inst_name pin_name]} {
+        continue
+      }
+      if {[string match "*VIOLATED*" $line] && [list $net_name $inst_name] ni $failing} {
+        lappend failing [list $net_name $inst_name]
+      }
+    }
+    close $handle
+    global_route -start_incremental
+    foreach item $failing {
+      lassign $item net_name inst_name
+      set net [$block findNet $net_name]
+      if {$net eq "NULL"} {
+        error "metal_eco: no net $net_name from the antenna report"
+      }
+      set best ""
+      foreach pattern {spare_*_inv spare_*_mux spare_*_buf} {
+        set candidate [::spare_nearest $pattern $inst_name]
+        lassign [[::instance $candidate] getLocation] cx cy
+        lassign [[::instance $inst_name] getLocation] ix iy
+        set distance [expr {abs($cx - $ix) + abs($cy - $iy)}]
+        if {$best eq "" || $distance < $best_distance} {
+          set best $candidate
+          set best_distance $distance
+        }
+      }
+      set pin [expr {[string match *_mux $best] ? "S" : "A"}]
+      puts "metal_eco: [$net getName] breaks the antenna rule at $inst_name, so $best/$pin joins it [expr {$best_distance / 1000.0}] um away"
+      ::eco_connect $best $pin $net
+      if {[::loads $net] > $::load_limit} {
+        error "metal_eco: [$net getName] has [::loads $net] loads with $best, over the limit of $::load_limit"
+      }
+      odb::dbWire_destroy [$net getWire]
+    }
+    global_route -end_incremental
     detailed_route {*}$route_args
   }
-  set antenna_nets [check_antennas]
+  set antenna_nets [check_antennas -report_violating_nets -report_file $::env(REPORTS_DIR)/6_0_metal_eco_antenna.rpt]
   if {$antenna_nets} {
-    error "metal_eco: $antenna_nets nets break the antenna rule, and no diode can be added"
+    write_db $output_dir/6_0_metal_eco_antenna.odb
+    error "metal_eco: $antenna_nets nets break the antenna rule, and no diode can be added (see 6_0_metal_eco_antenna.rpt)"
   }
   filler_placement $::env(FILL_CELLS)
 } else {
