@@ -30,7 +30,7 @@ set block [ord::get_db_block]
 set ::load_limit 7
 
 # Planted faults, each of which one check of this stage must stop
-if {$fault ni {"" register fanout tie gate difference unchanged loads moved fill}} {
+if {$fault ni {"" register fanout tie gate difference unchanged state loads moved fill}} {
   error "metal_eco: unknown planted fault $fault"
 }
 if {$fault eq "fanout"} {
@@ -114,11 +114,11 @@ proc ::value_nets {net} {
 
 # A tap takes the first net of the register's value with room for its loads
 set ::taps {}
-proc ::tap {register count} {
+proc ::tap {register count {feeds {}}} {
   set q [[[::register_inst $register] findITerm Q] getNet]
   foreach net [::value_nets $q] {
     if {[::loads $net] + $count <= $::load_limit} {
-      lappend ::taps [list $register [$net getName] $count]
+      lappend ::taps [list $register [$net getName] $count $feeds]
       return $net
     }
   }
@@ -149,15 +149,15 @@ proc ::spare_nearest {pattern reference} {
   return $best
 }
 
-proc ::tap_buffered {register count reference} {
+proc ::tap_buffered {register count reference feeds} {
   set q [[[::register_inst $register] findITerm Q] getNet]
   foreach net [::value_nets $q] {
     if {[::loads $net] + $count <= $::load_limit} {
-      return [::tap $register $count]
+      return [::tap $register $count $feeds]
     }
   }
   set buffer [::spare_nearest spare_*_buf $reference]
-  ::eco_connect $buffer A [::tap $register 1]
+  ::eco_connect $buffer A [::tap $register 1 $feeds]
   set name [string map {/ _ [ _ ] {}} $register]
   return [::eco_output $buffer X eco_${name}_buffered]
 }
@@ -173,12 +173,17 @@ proc ::tap_buffered {register count reference} {
 foreach kind {changed added removed gate port support} {
   set ::synth_difference($kind) {}
 }
+set ::feeds [dict create]
 set handle [open $difference]
 foreach line [split [read $handle] \n] {
   if {$line eq "" || [string index $line 0] eq "#"} {
     continue
   }
-  lassign $line kind name
+  lassign $line kind name source
+  if {$kind eq "feeds" && [llength $line] == 3} {
+    dict lappend ::feeds $name $source
+    continue
+  }
   if {![info exists ::synth_difference($kind)] || [llength $line] != 2} {
     error "metal_eco: unread line in $difference: $line"
   }
@@ -189,7 +194,7 @@ if {$fault eq "unchanged"} {
   set ::synth_difference(changed) [lsearch -all -inline -not -exact $::synth_difference(changed) "registers/xrdata\[8\]"]
 }
 if {$fault eq "difference"} {
-  set ::synth_difference(support) [lsearch -all -inline -not -exact $::synth_difference(support) registers/stat_write]
+  dict set ::feeds registers/hold [lsearch -all -inline -not -exact [dict get $::feeds registers/hold] registers/stat_write]
 }
 
 # ------------------------------------------------------------------------------
@@ -318,8 +323,12 @@ if {$patch eq "hold"} {
     dict incr uses $bit
   }
 }
+set address_feeds [list "registers/xrdata\[8\]"]
+if {$patch eq "hold"} {
+  lappend address_feeds "registers/xrdata\[16\]" registers/hold
+}
 dict for {bit count} $uses {
-  set ::address_net($bit) [::tap_buffered "registers/request_addr\[$bit\]" $count ${select}_nand_0]
+  set ::address_net($bit) [::tap_buffered "registers/request_addr\[$bit\]" $count ${select}_nand_0 $address_feeds]
 }
 proc ::address {bit} {
   return $::address_net($bit)
@@ -389,11 +398,28 @@ if {$patch eq "hold"} {
   # HOLD register: the select cluster's flip-flop, already on clk and the
   # core reset, with three multiplexers as its load enable
   set hold_flop ${select}_flop
-  set hold [::eco_output $hold_flop Q eco_hold]
-  ::eco_connect ${revision}_mux_5 S  [::tap registers/stat_write 1]
-  ::eco_connect ${revision}_mux_5 A1 [::tap "registers/stat_wdata\[16\]" 1]
+  # The net takes the RTL register's name, so that the proofs pair them
+  set hold [::eco_output $hold_flop Q registers/hold]
+
+  # Synthesis recodes the request state machine one-hot. The bit of state
+  # EXECUTE is the one that loads the net take (IDLE, request, core ready).
+  set execute {}
+  foreach inst [$block getInsts] {
+    if {[string match "registers/state*" [$inst getName]] && [[[$inst findITerm D] getNet] getName] eq "registers/take"} {
+      regexp {^(registers/state)\\?\[(\d+)\\?\]} [$inst getName] -> base bit
+      lappend execute "$base\[$bit\]"
+    }
+  }
+  if {[llength $execute] != 1} {
+    error "metal_eco: [llength $execute] state bits load registers/take, one expected"
+  }
+  if {$fault eq "state"} {
+    set execute "registers/state\[1\]"
+  }
+  ::eco_connect ${revision}_mux_5 S  [::tap registers/stat_write 1 registers/hold]
+  ::eco_connect ${revision}_mux_5 A1 [::tap "registers/stat_wdata\[16\]" 1 registers/hold]
   ::eco_connect ${revision}_mux_5 A0 $hold
-  ::eco_connect ${revision}_mux_6 S  [::tap "registers/state\[1\]" 1]
+  ::eco_connect ${revision}_mux_6 S  [::tap [lindex $execute 0] 1 registers/hold]
   ::eco_connect ${revision}_mux_6 A1 [::eco_output ${revision}_mux_5 X eco_hold_write_data]
   ::eco_connect ${revision}_mux_6 A0 $hold
   ::eco_connect ${revision}_mux_7 S  $frozen_select
@@ -416,7 +442,7 @@ if {$patch eq "hold"} {
     set adapt_register scheduler/pass_adapt
   }
   set adapt [[[::register_inst $adapt_register] findITerm Q] getNet]
-  lappend ::taps [list $adapt_register [$adapt getName] 1]
+  lappend ::taps [list $adapt_register [$adapt getName] 1 "scheduler/bc_delta\[0\]"]
 
   # HOLD crosses about 650 um to the cluster, so its only load there is the
   # inverter, whose input gate allows the longest wire under the antenna
@@ -594,9 +620,14 @@ if {[lsort $::synth_difference(added)] ne [lsort $built] || [llength $::synth_di
   error "metal_eco: the synthesized difference adds {$::synth_difference(added)}, removes {$::synth_difference(removed)} and changes the clock gates {$::synth_difference(gate)}; the patch builds {$built} alone"
 }
 foreach tap $::taps {
-  lassign $tap register net count
+  lassign $tap register net count targets
   if {$register ni $::synth_difference(support)} {
     error "metal_eco: the patch taps $register ($net), which feeds no difference in the synthesized trees"
+  }
+  foreach target $targets {
+    if {![dict exists $::feeds $target] || $register ni [dict get $::feeds $target]} {
+      error "metal_eco: the patch feeds $register ($net) to $target, whose next state does not read it in the synthesized tree"
+    }
   }
 }
 puts "metal_eco: [llength $::rewired] registers rewired and [llength $built] built, as the synthesized difference gives; [llength $::taps] taps on its support"

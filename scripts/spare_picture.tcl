@@ -42,10 +42,28 @@ foreach inst [$block getInsts] {
   puts $draw "point $x,$y"
 }
 
+# A spare is used once a data pin of it is on a net other than a tie's; the
+# clock and reset pins of the spare flip-flops are on their trees from the start
+proc used {inst} {
+  if {[string match sg13g2_tie* [[$inst getMaster] getName]]} {
+    return 0
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    set pin [[$iterm getMTerm] getName]
+    if {[$iterm getSigType] eq "SIGNAL" && $pin ni {CLK RESET_B} && $net ne "NULL" && ![string match spare_*_tie_net_* [$net getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 set clusters [dict create]
+set used_count [dict create]
 foreach inst [$block getInsts] {
   if {[regexp {^spare_(.*)_[a-z]+(_[0-9]+)?$} [$inst getName] -> cluster]} {
     dict lappend clusters $cluster [$inst getBBox]
+    dict incr used_count $cluster [used $inst]
   }
 }
 set count 0
@@ -62,10 +80,15 @@ dict for {cluster boxes} $clusters {
   }
   set x [pixel [expr {($lx + $ux) / 2}]]
   set y [expr {[pixel [$die dy]] - [pixel [expr {($ly + $uy) / 2}]]}]
-  # Grid clusters red, unit clusters blue
+  # Grid clusters red, unit clusters blue, a yellow ring where spares are used
   set colour [expr {[string match grid_* $cluster] ? "#d02020" : "#1040d0"}]
+  set used [dict get $used_count $cluster]
+  if {$used} {
+    puts $draw "fill none stroke #e0b000 stroke-width 4 circle $x,$y [expr {$x + 13}],$y"
+    puts $draw "stroke-width 1"
+  }
   puts $draw "fill $colour stroke black circle $x,$y [expr {$x + 7}],$y"
-  puts [format "spare cluster %-14s %9.2f %9.2f um, %d cells" $cluster [expr {($lx + $ux) / 2000.0}] [expr {($ly + $uy) / 2000.0}] [llength $boxes]]
+  puts [format "spare cluster %-14s %9.2f %9.2f um, %d cells, %d used" $cluster [expr {($lx + $ux) / 2000.0}] [expr {($ly + $uy) / 2000.0}] [llength $boxes] $used]
   incr count
 }
 close $draw

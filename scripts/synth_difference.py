@@ -129,6 +129,7 @@ def main():
                        "sg13g2_stdcell_typ_1p20V_25C.lib")
     changed = []
     support = set()
+    feeds = set()
     work = os.path.join(os.path.dirname(os.path.abspath(args.output)), "work")
     os.makedirs(work, exist_ok=True)
     for unit in units:
@@ -241,18 +242,29 @@ def main():
             query = [lines[0], lines[1], f"read_verilog -noblackbox {os.path.join(work, 'gate.v')}",
                      "hierarchy -top gate", "flatten"]
             listing = os.path.join(work, unit + "_support.txt")
+            if os.path.exists(listing):
+                os.remove(listing)
             for signal in differing:
+                query.append(f"tee -q -a {listing} log FOR {signal}")
                 query.append(f"tee -a {listing} select -list w:{signal} %ci* w:*q__* %i")
             with open(script + ".support", "w") as handle:
                 handle.write("\n".join(query) + "\n")
             run = subprocess.run(["yosys", "-q", "-s", script + ".support"], capture_output=True, text=True)
             if run.returncode or not os.path.exists(listing):
                 fail(f"yosys could not list the support of {module}")
+            target = None
             for line in open(listing):
-                name = line.strip().split("/", 1)[-1]
-                name = re.sub(r"^(alone_)?q__", "", name)
-                if name:
-                    support.add((module, name))
+                line = line.strip()
+                if line.startswith("FOR "):
+                    target = re.sub(r"^(alone_)?(d|en)__", "", line[4:].strip())
+                    continue
+                if "q__" not in line or " " in line:
+                    continue
+                if target is None:
+                    fail(f"support listing of {module} starts without its register")
+                name = re.sub(r"^(alone_)?q__", "", line.split("/", 1)[-1])
+                support.add((module, name))
+                feeds.add((module, target, name))
 
     # Names as the layout gives them: unit instance, slash, register
     def layout_name(module, name):
@@ -265,6 +277,8 @@ def main():
             handle.write(f"{kind} {layout_name(module, name)}\n")
         for module, name in sorted(support):
             handle.write(f"support {layout_name(module, name)}\n")
+        for module, target, name in sorted(feeds):
+            handle.write(f"feeds {layout_name(module, target)} {layout_name(module, name)}\n")
     print(f"synth_difference: {sum(1 for item in changed if item[0] in ('changed', 'added'))} registers differ, "
           f"{len(support)} registers feed them; list in {args.output}")
     return 0
