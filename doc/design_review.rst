@@ -484,8 +484,9 @@ stays planned until its run or check passes.
        built. The one in ``ec_ahb`` takes ``ahb_hclk`` and ``ahb_hresetn``
        after its port buffer.
      - spare placement of r16 (pass: flip-flops on core_rst_n and, in ec_ahb,
-       on ahb_hresetn after its port buffer); planned: equiv and crossings of
-       release 1.2.1, since the trial used no flip-flop
+       on ahb_hresetn after its port buffer); r18 record run of release
+       1.2.1, whose ``HOLD`` is the select cluster's flip-flop on clk and the
+       core reset (pass: equiv, rtl, crossings, gatesim)
    * - R5-4
      - ``ID`` is a constant, so after synthesis read-data bits 15:8 carry no
        ``ID`` term. Setting a revision bit takes an OR into that bit under the
@@ -542,7 +543,10 @@ stays planned until its run or check passes.
        RTL's for every address, and 0x820 is unmapped in ec_ahb and never
        reaches the core.
      - trial metal-only change on r16 (pass: frozen 6 of 6 with base_layers,
-       routing, antenna, slack, drc and lvs); planned: equiv of release 1.2.1
+       routing, antenna, slack, drc and lvs); r18, revision patch alone
+       (pass: equiv against the revision-only RTL, which fails against
+       release 1.2's on ``xrdata[8]`` alone) and release 1.2.1 (pass: equiv,
+       rtl)
    * - R5-8
      - The net that a revision multiplexer cuts is not given. If ``xrdata``
        loads through a hold multiplexer and the revision multiplexer is put
@@ -556,8 +560,8 @@ stays planned until its run or check passes.
        clock and has no hold multiplexer. The specification names the pin,
        and the revision cluster ties every A0 high, so that a set bit moves
        only A1 and S.
-     - planned: equiv of release 1.2.1 (the trial change is not judged by
-       equiv)
+     - r18 record run of release 1.2.1 (pass: equiv and rtl with the
+       multiplexers at the D pins of ``xrdata[8]`` and ``xrdata[16]``)
    * - R5-9
      - Every spare gate is ``dont_touch``, and odb refuses to connect or
        disconnect a pin of a ``dont_touch`` instance (ODB-0369, ODB-0370, seen
@@ -618,8 +622,9 @@ stays planned until its run or check passes.
        its D on the high tie. The select cluster holds a flip-flop on clk for
        ec_regs. A whole base cluster at ec_regs would pass the bound of 350.
      - spare placement of r16 (pass: two flip-flops in ec_ahb, one in the
-       select cluster); planned: crossings of release 1.2.1 for a fix that
-       uses them
+       select cluster). Release 1.2.1 uses the select cluster's flip-flop
+       (r18: crossings pass) and not the fabric flip-flops, whose use stays
+       untested
    * - R5-13
      - The request registers ``xaddr``, ``xwrite`` and ``xwdata`` and the
        read data register ``xrdata`` have no reset. A fix that widens one of
@@ -631,8 +636,8 @@ stays planned until its run or check passes.
      - low
      - Such a fix ties RESET_B to the cluster's high tie, which has two free
        loads. The section on spare cells says so.
-     - specification section 8.5; planned: equiv of release 1.2.1 where such
-       a register is used
+     - specification section 8.5. Release 1.2.1 uses no register without
+       reset (``HOLD`` is reset by the core reset), so this stays untested
    * - R5-14
      - A spare flip-flop stays on the ungated tree. Moving its clock pin
        behind a clock gate of ``ec_guard``'s per-line state changes the
@@ -648,8 +653,10 @@ stays planned until its run or check passes.
        clock pin and that a register of a gated group uses a multiplexer as
        its load enable, and gives the hold that one spare delay cell adds at
        the fast corner.
-     - specification section 8.5; planned: slack and frozen (clock_tree) of
-       release 1.2.1 where such a register is used
+     - specification section 8.5; r18 record run of release 1.2.1, whose
+       ``HOLD`` keeps the spare's ungated clock with multiplexers as its load
+       enable (pass: slack at every corner in both modes, frozen with
+       clock_tree). No hold miss arose, so no spare delay cell was used
    * - R5-15
      - ``base_layers`` compares every cell and its place, fill included, but
        the steps that a metal-only change may run are not given. The ECO
@@ -725,8 +732,9 @@ without a rewrite of ``CKPT_INTERVAL``, each reset alone in mid-traffic with
 scan. The round trip of two writes through the crossing was counted edge by
 edge from the RTL, and pin limits were read from the kit's slow Liberty. No
 layout, proof or simulation was run for this review. Rows R6-1 to R6-5 restate
-the findings of the plan's review with their fix as now planned, rows R6-6 to
-R6-8 are new, and every row stays planned until its run or check passes.
+the findings of the plan's review with their fix, and rows R6-6 to R6-8 are
+new. The last column names the run or test that covers each row, and what
+stays untested.
 
 .. list-table:: Review findings of the metal-only change
    :header-rows: 1
@@ -755,9 +763,10 @@ R6-8 are new, and every row stays planned until its run or check passes.
        (frozen RTL and scripts left in the tree, the change as a patch in
        ``eco/``) would need no history, so the README and the release notes
        state the departure.
-     - planned: base build in a clean clone (checksum equal to r17's) and in
-       a shallow clone (stops with its message), ``frozen`` of release 1.2.1
-       with ``base_layers``
+     - r18: base build (slack and spare clusters equal to r16's; r17's
+       checksum was not recorded, so the rebuild's is), shallow clone (stops
+       with its message), ``frozen`` with ``base_layers`` (pass); r19:
+       ``make signoff`` in a clean clone
    * - R6-2
      - If the revision and the ``HOLD`` read-back sat in the read multiplexer,
        the start state STATS with ``stat_done`` high and ``request_addr`` at
@@ -774,9 +783,8 @@ R6-8 are new, and every row stays planned until its run or check passes.
        ``HOLD`` loads on the RTL's write decode (EXECUTE, write and the
        ``FROZEN`` select). The patch takes the same terms from the request
        address registers and the same write decode.
-     - planned: ``equiv`` of the revision patch alone against the
-       resynthesized revision RTL, then ``equiv`` and ``rtl`` of release
-       1.2.1
+     - r18: ``equiv`` of the revision patch alone against the resynthesized
+       revision RTL (pass), ``equiv`` and ``rtl`` of release 1.2.1 (pass)
    * - R6-3
      - ``CKPT_INTERVAL`` is 4 on line 9. Its clean checkpoint pass *k* leaves
        slot ``L-1`` with the set from before pass *k*. ``HOLD`` takes effect
@@ -790,9 +798,10 @@ R6-8 are new, and every row stays planned until its run or check passes.
        as before. The interface (section 9.4) states that a rollback during a
        hold can restore a checkpoint from before the hold, and gives the
        sequence that keeps the coefficients (row R6-6).
-     - planned: bench part for ``HOLD``, an impulse on a line with
-       ``V >= 1`` before and after its first held checkpoint, residuals
-       checked against the model
+     - bench part ``hold`` (line 2: an impulse under a hold without the
+       rewrite restores the checkpoint from before the hold, residuals
+       checked against the model); the case after a held checkpoint is not
+       driven
    * - R6-4
      - Release 1.2 ignored every write to ``FROZEN``. In release 1.2.1 a
        write with bit 16 set, such as the all-ones word of a register walk,
@@ -805,9 +814,9 @@ R6-8 are new, and every row stays planned until its run or check passes.
        no longer ignored. The bench checks the revision as 1 and, in its part
        for ``HOLD``, that a write of ``FROZEN`` with bits 15:0 set and bit 16
        clear changes nothing.
-     - planned: every run of the bench on the RTL and both netlists of
-       release 1.2.1, with only the revision field changed, and the part for
-       ``HOLD``
+     - r18: bench 12 of 12 runs on the RTL, gatesim 24 of 24 on the
+       synthesized and final netlists, with only the revision field of the
+       ``ID`` check changed, and the part ``hold``
    * - R6-5
      - The mutants check of release 1.2 stopped the proofs of draws 1, 2, 25
        and 26 on a CPU limit of 20 s with ``patience`` at 4. If that limit is
@@ -821,8 +830,9 @@ R6-8 are new, and every row stays planned until its run or check passes.
        beside it, only if the check decides a survivor. The draws of release
        1.2.1 can also land in the new ``HOLD`` logic, whose mutants the bench
        must catch (row R6-7).
-     - planned: run record of the trial (proof command lines with their CPU
-       limit, verdict of each survivor), mutants check of release 1.2.1
+     - r18: the trial's first proof command kept ``prlimit --cpu=20`` at
+       ``patience = 32`` and the trial was stopped; mutants check of
+       release 1.2.1 (25 of 30, the same survivors, open)
    * - R6-6
      - Section 9.4 says that after ``HOLD`` and a write of ``CKPT_INTERVAL``
        an event freezes the line on its live slot and marks no rollback. The
@@ -846,10 +856,10 @@ R6-8 are new, and every row stays planned until its run or check passes.
        on the gap between the two writes. A rollback pending when
        ``CKPT_INTERVAL`` is written still restores the older checkpoint, and
        the section says so.
-     - planned: bench part for ``HOLD``, impulses after two held adapting
-       passes with the interval written back as 2 and as 0, one on a line
-       with a rollback pending, and the interval write right after ``HOLD``
-       at every phase of a checkpoint pass
+     - bench part ``hold`` (line 3: ``HOLD`` then the ``CKPT_INTERVAL``
+       rewrite, *V* reads 0 and no rollback is marked). A rollback pending
+       when the interval is written, and a rollback to a checkpoint counted
+       during the hold, are not driven
    * - R6-7
      - The planned bench part for ``HOLD`` drives an impulse under a hold and
        reads revision 1, but takes no reset. A mutant that drops the reset of
@@ -866,8 +876,10 @@ R6-8 are new, and every row stays planned until its run or check passes.
        first cycle after each reset (ERROR before *S*, performed after the
        fabric reset) and sweeps a ``HOLD`` write across ``D + 8`` at both
        fabric-clock parities, as ``step_race`` does for ``STEP``.
-     - planned: bench part for ``HOLD``, coverage and mutants of release
-       1.2.1
+     - bench part ``hold`` (each reset alone with ``HOLD`` set, an access in
+       the first cycle after each, the sweep across ``D + 8``); r18: coverage
+       99.8% of lines and 98.9% of branches, no mutant of the draw in the
+       ``HOLD`` logic
    * - R6-8
      - ``HOLD`` is outside every chain, and its load enable follows the
        scanned state and request registers. In capture it is an unknown,
@@ -881,5 +893,5 @@ R6-8 are new, and every row stays planned until its run or check passes.
        shift until a core reset, and the ``bc_delta`` inputs that it masks,
        so that test generation can load it through its write decode or count
        those faults as untestable.
-     - planned: scan shift simulation of the patched netlist through every
-       chain (lengths as in release 1.2), integration notes of release 1.2.1
+     - r19: scan shift simulation of the patched netlist; integration notes
+       of release 1.2.1

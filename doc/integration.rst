@@ -18,6 +18,18 @@ sign-off, unless a table names another run. Release 1.2 has the outline,
 pins, grid and floorplan of release 1.1, with spare cells added (section on
 open items).
 
+Release 1.2.1 changes release 1.2 in the metal layers alone, so its outline,
+pins, grid, cells and clock tree are those of release 1.2, and its abstract
+LEF equals release 1.2's. It adds ``HOLD``, bit 16 of ``FROZEN``, which holds
+the adaptation of every line (interface, section 9.4), and ``ID`` reads
+revision 1 (0x4543_0108). Software that wrote ``FROZEN`` with bit 16 set, as
+a register walk does, now sets ``HOLD``. ``HOLD`` is a spare flip-flop outside
+the scan chains, so scan neither sets nor observes it, and it is unknown in a
+capture cycle. While it is unknown, a stuck-at fault on the path from the
+update term into ``bc_delta`` cannot be detected in one capture. The figures
+of the sections below stay those of release 1.2 unless a table names release
+1.2.1, because the change moves no port path.
+
 The block is a rectangle with its origin at the south-west corner of the die.
 Its outline, read from the routed database, is given below. Release 1.0 was
 3,100.8 by 1,942.9 um (6.025 mm2).

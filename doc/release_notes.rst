@@ -38,7 +38,7 @@ The changes of release 1.2.1 and their reasons are listed below.
    * - ``make base`` builds the base layers from commit 54236c7 of release
        1.2 and checks their checksum, ``make difference`` proves which
        registers the RTL change alters, and ``make metal`` makes the change
-       through 24 spares (specification, section 12)
+       through 25 spares (specification, section 12)
      - The base layers must be exactly release 1.2's, and each edit of the
        change must follow from the RTL
    * - ``make signoff`` judges the changed layout against the changed RTL,

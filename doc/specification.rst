@@ -2402,11 +2402,28 @@ gate. ``HOLD`` crosses about 650 um to the cluster of ``ec_sched`` and ends
 there on the inverter alone, whose input gate allows the longest wire under
 the antenna rule (about 480 um of Metal2, against 240 um for a NAND2 or NOR2
 input). Afterwards every load below the gates must reach ``bc_delta`` alone and
-all 24 bits, and no load below the flag may reach it. Antenna misses are
-mended by jumpers on the global routes and again after detailed routing, and
-any left stop the stage. Fill is placed again and must equal the base's, and
+all 24 bits, and no load below the flag may reach it. No diode can be added,
+and jumpers placed after detailed routing mended nothing on this layout. A
+rerouted net that breaks the antenna rule therefore gets the input of the
+nearest free spare inverter, multiplexer select or buffer beside each failing
+pin, whose gate area shares the charge of the wire, and is routed again. Any
+miss left stops the stage. The address nets ``stat_addr[5]`` and
+``stat_addr[8]``, rerouted for their new loads, reached cumulative ratios of
+201.1 and 207.1 (limit 200) at gates of the statistics unit in the build whose ``HOLD`` could not be written (run record r18). In
+the release build the same two nets and the request write ``stat_write``
+broke it at the statistics unit, and two inverters and a buffer brought all
+three under the limit. Fill is placed again and must equal the base's, and
 the stage stops on any cell added, moved, resized or removed. Each of these
 checks was seen to stop the stage on a planted fault (run record r18).
+
+Synthesis recodes the request state machine of ``ec_regs`` one-hot, so the
+stage takes the bit of state EXECUTE as the state register that loads the net
+``take`` (``state[2]`` of this synthesis). The first build of the patch took
+``state[1]``, which is state STATS, and ``HOLD`` could not be written. The
+check of each tap against the support of the register it feeds, in the
+synthesized tree, was added then and stops the stage on that bit. The
+``HOLD`` flip-flop's output net is named ``registers/hold``, after the RTL
+register, so that ``equiv`` and ``rtl`` pair the two.
 
 The spare cells that the patch uses are listed below. Address bits are those
 of the request copy ``request_addr``, whose flip-flops drive the nets
@@ -2457,7 +2474,7 @@ of the request copy ``request_addr``, whose flip-flops drive the nets
      - S request write, A1 ``request_wdata[16]``, A0 ``HOLD``
    * - ``regs_revision_mux_6``
      - write in state EXECUTE
-     - S ``state[1]``, A1 ``mux_5``, A0 ``HOLD``
+     - S the state bit of EXECUTE, A1 ``mux_5``, A0 ``HOLD``
    * - ``regs_revision_mux_7``
      - load enable of ``HOLD``
      - S ``mux_3``, A1 ``mux_6``, A0 ``HOLD``
@@ -2478,10 +2495,14 @@ of the request copy ``request_addr``, whose flip-flops drive the nets
      - gated branch of the adapt flag
      - S ``sched_inv``, A1 the branch net, A0 low; X to seven loads of
        ``bc_delta``
+   * - ``stats_inv``, ``stats_buf``, ``grid_6_3_inv``
+     - gate area beside the statistics unit, output open
+     - A ``stat_write`` (request write), A ``stat_addr[5]``, A
+       ``stat_addr[8]``
 
-In all, 22 spares are used: six NOR2, four NAND2, nine multiplexers, one
-inverter, one buffer and one flip-flop. The base layers keep 252 spares for
-later changes: 31 NAND2, 31 NOR2, 31 inverters, 31 buffers, 32 delay cells,
+In all, 25 spares are used: six NOR2, four NAND2, nine multiplexers, three
+inverters, two buffers and one flip-flop. The base layers keep 249 spares for
+later changes: 31 NAND2, 31 NOR2, 29 inverters, 30 buffers, 32 delay cells,
 31 multiplexers, 16 AOI21, 16 OAI21 and 33 flip-flops. The ties of the select
 cluster lose all their loads, and their nets are removed because the router
 cannot route a net of one pin. ``HOLD`` is a spare flip-flop, so it has no scan

@@ -6,11 +6,11 @@ galah_ec,core_area_um2,5.74043e+06
 galah_ec,die_area_um2,5.82291e+06
 galah_ec,excepted_endpoints,16452
 galah_ec,exceptions,16
-galah_ec,hold_slack_ns,0.049849
+galah_ec,hold_slack_ns,0.049845
 galah_ec,max_delays_ns,10
 galah_ec,period_ns,10
-galah_ec,power_mw,77.7159
-galah_ec,setup_slack_ns,0.087864
-galah_ec,synth_cells,40901
-galah_ec,timed_endpoints,51759
-galah_ec,wire_length_um,3.50609e+06
+galah_ec,power_mw,77.7177
+galah_ec,setup_slack_ns,0.086882
+galah_ec,synth_cells,41591
+galah_ec,timed_endpoints,51761
+galah_ec,wire_length_um,3.50951e+06
