@@ -243,6 +243,16 @@ marks a figure that the run did not reach.
      - 0
      - 49,520
      - 1,021,366
+   * - r18
+     - 4b5cad6
+     - metal-only change on the rebuilt base of 54236c7, record run
+     - +0.087
+     - 0
+     - +0.050
+     - 0
+     - 0
+     - 49,520
+     - 1,021,366
 
 Rows r11a to r11d are trials of uncommitted working trees on the way to
 release 1.1. Their cells are placed cells unless marked. Row r16a gives the
@@ -287,6 +297,10 @@ The records below describe the runs that decided something.
   explained, and the first spare mix (r16a).
 * ``r17_release_run.rst``: ``make signoff`` of release 1.2 from a clean
   checkout, with the verdict, a comparison with r13 and r16, and its views.
+* ``r18_record_run.rst``: release 1.2.1: the base of release 1.2 rebuilt from
+  its commit, the synthesized difference, the revision patch alone, the six
+  builds of the ``HOLD`` patch, the planted faults of the change stage, the
+  mutants trial with a larger ``patience``, and the record run.
 * ``kit_equivalence_limit.rst``: the kit equivalence script fails when its
   proof time limit runs out, shown on a planted fault, and the proof of
   release 1.1 by signal correspondence with its planted fault.

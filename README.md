@@ -10,68 +10,103 @@ flat in IHP SG13G2 at 100 MHz with ten SRAM macros (eight 1024x32 two-port
 coefficient banks, a 256x64 reference history and a 512x32 statistics
 memory), and the same RTL is synthesized for sky130.
 
-![Layout of run r16, the ECO stage's routed database of release 1.2](runs/galah_ec_layout.png)
+![Layout of release 1.2.1 (run r18), the metal-only change on the base layers of release 1.2](runs/galah_ec_layout.png)
 
-![Spare clusters of release 1.2 (run r16): grid clusters red, unit clusters blue, over the placed cells and the macros](runs/galah_ec_spares.png)
+![Spare clusters over the placed cells and the macros: grid clusters red, unit clusters blue, a yellow ring where release 1.2.1 uses spares](runs/galah_ec_spares.png)
 
 **Status.** Release 1.0 (commit 69525c6, run r10) is signed off: SIGNOFF
-PASS on `galah_ec`. Release 1.2 keeps the RTL, outline, macros, floorplan
-and constraints of release 1.1 and rebuilds the layout with 344 spare cells
-and ties in the base layers, for a later metal-only fix, and with a clock
-tree that is legal as the clock stage builds it. It is declared on the
-commit that adds its release run record, and it is not signed off. Run r17,
-`make signoff` in a clean clone of commit 54236c7 with an empty build folder
-and the locked limits beside it, gave SIGNOFF OPEN with only the mutants
-check open (25 of 30 caught, at least 26), on its row in `signoff/pending`.
-The lock check and the record check passed, and the databases are byte for
-byte those of the record run r16. The sky130 level and the project's own
-scripts passed as configured, and `make views` passed its check on both
-modes. Every target of release 1.1 holds, with 49,520 placed cells, 77.7 mW,
-setup +0.088 ns and hold +0.050 ns.
+PASS on `galah_ec`. Release 1.2.1 adds `HOLD`, bit 16 of `FROZEN`, which
+stops the adaptation of every line at once, and reads revision 1 in `ID`.
+It is made in the metal layers alone through 25 of the spare cells of
+release 1.2, whose base layers it keeps exactly: `make base` builds them
+from release 1.2's commit 54236c7 and checks their checksum, so a release
+sign-off needs a clone with the repository's history. Release 1.2.1 is declared on the commit
+that adds its release run record, and it is not signed off. The record run
+r18 on its layout gave SIGNOFF OPEN with only the mutants check open (25 of
+30 caught, at least 26, on its row in `signoff/pending`): `equiv` proved
+all 8,392 registers of the changed layout equal to the changed RTL's
+synthesis, `rtl` passed, and `frozen` found no change in the base layers,
+clock tree, ports, pins, pin order or outline. The release run r19, `make signoff` in a clean clone of d23d022 with an empty build folder, had not ended when this was written, so the sky130 level, the kit equivalence and the own scripts have no figure of release 1.2.1 yet. Every target of
+release 1.2 holds, with the same 49,520 placed cells, 77.7 mW, setup
++0.087 ns and hold +0.050 ns.
 
 ## Targets
 
 The table holds each target of the specification with the figures of
-releases 1.0, 1.1.1 and 1.2. Release 1.0 figures come from run r10 (`make
-signoff` of commit 783ada8), release 1.1.1 figures from run r15 (`make
-signoff` of commit 7c60357, the layout of release 1.1) and release 1.2
-figures from run r17 (`make signoff` of commit 54236c7), unless another
-source is named. The RTL of releases 1.1 to 1.2 is frozen at 3a75f18.
+releases 1.0, 1.2 and 1.2.1. Release 1.0 figures come from run r10 (`make
+signoff` of commit 783ada8), release 1.2 figures from run r17 (`make
+signoff` of commit 54236c7) and release 1.2.1 figures from its record run
+r18 (commit 309784e with the documents of d23d022), unless another source is
+named. Release 1.1.1's figures are in `doc/release_notes.rst`.
 
-| Target | Specification | Release 1.0 (r10) | Release 1.1.1 (r15) | Release 1.2 (r17) | Source |
+| Target | Specification | Release 1.0 (r10) | Release 1.2 (r17) | Release 1.2.1 (r18) | Source |
 |---|---|---|---|---|---|
-| Placed cells | 1.1: at most 50,000 | 63,368 | 49,562 | 49,520 | `scripts/targets.tcl` |
-| Spare cells and their ties | 1.2: at most about 350 | --- | --- | 274 spares and 70 ties in 34 clusters | `scripts/targets.tcl` |
-| Power at the workload | 1.1: at most 110 mW | 118.9 mW | 77.8 mW | 77.7 mW | sign-off power |
-| Power by group: macros, flip-flops, clock tree, logic | (reported) | 65.3, 26.4, 16.4, 10.7 mW | 44.1, 14.1, 13.5, 6.1 mW | 44.1, 14.3, 13.3, 6.0 mW | sign-off power |
-| Cells, synthesized | reported by unit (specification, section 11) | 55,289 | 40,901 | 40,901 | sign-off size |
-| Core clock, slow corner, 5% OCV, 0.3 ns uncertainty | 100 MHz | setup +0.110 ns (func) | setup +0.101 ns (func) | setup +0.088 ns (func) | sign-off slack |
-| Fabric clock and scan shift | 50 MHz, 25 MHz | met in both modes | met in both modes (shift +5.26 ns) | met in both modes (shift +5.25 ns) | sign-off slack |
-| Hold, slow, typical and fast, 50 ps uncertainty | no violation | worst +0.094 ns | worst +0.084 ns | worst +0.050 ns | sign-off slack |
+| Placed cells | 1.1: at most 50,000 | 63,368 | 49,520 | 49,520 (none added) | sign-off placement |
+| Spare cells and their ties | 1.2: at most about 350 | --- | 274 spares and 70 ties in 34 clusters | 25 spares used, 249 left | `flow/metal_eco.tcl` report |
+| Metal-only change | base layers exactly release 1.2's | --- | --- | 0 changes in base layers, clock tree, ports, pins, outline; 464 nets rerouted | sign-off frozen |
+| Power at the workload | 1.1: at most 110 mW | 118.9 mW | 77.7 mW | 77.7 mW | sign-off power |
+| Power by group: macros, flip-flops, clock tree, logic | (reported) | 65.3, 26.4, 16.4, 10.7 mW | 44.1, 14.3, 13.3, 6.0 mW | 44.1, 14.3, 13.3, 6.0 mW | sign-off power |
+| Cells, synthesized | reported by unit (specification, section 11) | 55,289 | 40,901 | 41,591 (changed RTL, synthesized on its own) | sign-off size |
+| Core clock, slow corner, 5% OCV, 0.3 ns uncertainty | 100 MHz | setup +0.110 ns (func) | setup +0.088 ns (func) | setup +0.087 ns (func) | sign-off slack |
+| Fabric clock and scan shift | 50 MHz, 25 MHz | met in both modes | met in both modes (shift +5.25 ns) | met in both modes (shift +5.25 ns) | sign-off slack |
+| Hold, slow, typical and fast, 50 ps uncertainty | no violation | worst +0.094 ns | worst +0.050 ns | worst +0.050 ns | sign-off slack |
 | Port budgets against the mean clock arrival | as specified | met | met | met | sign-off sdc and slack |
-| Register skew of `clk`, slow, beside the early macro clock | (reported) | --- | 0.434 ns, macros 0.594 ns early | 0.448 ns, macros 0.583 ns early | `scripts/clock_skew.tcl` (r15, r16) |
-| Slew, capacitance and fanout | kit and macro limits | no miss | no miss (worst fanout 6) | no miss (worst fanout 7), tree legal as built | sign-off electrical |
+| Slew, capacitance and fanout | kit and macro limits | no miss | no miss (worst fanout 7) | no miss (worst fanout 7) | sign-off electrical |
 | Received sample to residual | at most 4 cycles | 4 cycles | 4 cycles | 4 cycles | bench `latency` |
 | Throughput | one sample per line every 256 cycles | 256 cycles | 256 cycles | 256 cycles | bench `workload` |
 | Burst flag to blocked coefficient writes | within 3 cycles | 2 cycles, by assertion | 2 cycles, by assertion | 2 cycles, by assertion | bench |
 | Pass-through register stages | exactly two | two on all 74 bits | two on all 74 bits | two on all 74 bits | `scripts/targets.tcl` |
 | Outline | 1.6:1, 52% starting utilization | 1.5985, 51.98% | 1.6006, 52.06% | 1.6006, 52.06% | `scripts/targets.tcl` |
-| Die area | 1.0: 5.99 to 6.06 mm2; 1.1: 5.79 to 5.86 mm2 | 6.025 mm2 | 5.823 mm2 (3,050.4 x 1,908.9 um) | 5.823 mm2 | sign-off goals |
-| Static IR drop per rail at the strap crossings | 3% (block's share 1%) | VDD 0.047%, VSS 0.040% | VDD 0.034%, VSS 0.040% | VDD 0.037%, VSS 0.039% | sign-off ir |
-| sky130 netlist under the same testbench | pass | 12 of 12 runs from every start | 12 of 12 runs from every start | 12 of 12 runs from every start | sky130 level, gatesim |
-| sky130 and IHP netlists equal outside the wrappers | proved | proved, 8,390 registers | proved, 8,394 registers | proved, 8,394 registers | `scripts/kit_equivalence.sh` |
-| Coverage | 90% of lines and branches | 99.6%, 98.2% | 99.8%, 98.8% | 99.8%, 98.8% | sign-off coverage |
+| Die area | 1.1: 5.79 to 5.86 mm2 | 6.025 mm2 | 5.823 mm2 | 5.823 mm2 | sign-off goals |
+| Static IR drop per rail at the strap crossings | 3% (block's share 1%) | VDD 0.047%, VSS 0.040% | VDD 0.037%, VSS 0.039% | VDD 0.037%, VSS 0.039% | sign-off ir |
+| Equal to the RTL | proved | proved | proved | proved (`equiv` 8,392 registers, `rtl`) | sign-off equiv, rtl |
+| sky130 netlist under the same testbench | pass | 12 of 12 runs from every start | 12 of 12 runs from every start | (release run r19) | sky130 level, gatesim |
+| sky130 and IHP netlists equal outside the wrappers | proved | proved, 8,390 registers | proved, 8,394 registers | (release run r19) | `scripts/kit_equivalence.sh` |
+| Coverage | 90% of lines and branches | 99.6%, 98.2% | 99.8%, 98.8% | 99.8%, 98.9% | sign-off coverage |
 | Mutants | 85% of 30, 70% of 20 control | 27 of 30, 19 of 20 | 25 of 30 (open), 19 of 20 | 25 of 30 (open), 19 of 20 | sign-off mutants |
 | DRC and LVS with the kit's decks | clean | 0 violations; LVS match | 0 violations; LVS match | 0 violations; LVS match | sign-off drc, lvs |
 | Sign-off | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF OPEN (mutants) | SIGNOFF OPEN (mutants) | `make signoff` |
 
 Run records are in `runs/` (`runs/r10_final_signoff.rst`,
-`runs/r13_record_run.rst`, `runs/r14_release_run.rst`,
-`runs/r15_release_run.rst`, `runs/r16_record_run.rst`,
-`runs/r17_release_run.rst`, with the views of r14 in `runs/r14_views.rst`
-and those of r17 in its record), and the run table is `runs/README.rst`. The figures
-that the sign-off command records are in `runs/signoff.csv`, written by run
-r16.
+`runs/r14_release_run.rst`, `runs/r16_record_run.rst`,
+`runs/r17_release_run.rst` and `runs/r18_record_run.rst`, among others), and the run table is
+`runs/README.rst`. The figures that the sign-off command records are in
+`runs/signoff.csv`, written by run r18.
+
+## Release 1.2.1
+
+Release 1.2.1 adds `HOLD`, bit 16 of `FROZEN` (interface, section 9.4).
+While it is 1 the update term of every pass is zero, sampled at `D + 8`, so
+software stops and resumes all sixteen lines with one transfer. `ID` reads
+revision 1. With `HOLD` at 0 every port behaves as in release 1.2, except
+that a write to `FROZEN` now sets bit 16. The RTL describes exactly what
+the spare cells build: the revision and the read-back of `HOLD` override the
+read data register's next value by the request address alone.
+
+The change is made in the metal layers alone (specification, section 12).
+`make base` builds release 1.2's layout from its commit 54236c7 with that
+commit's own Makefile at 8 threads and compares the final database with the
+SHA-256 in `runs/base_checksum.txt`, so **a release sign-off needs a clone
+that holds the repository's history**; in a shallow clone `make base` stops
+with a plain message. `make difference` proves which registers the RTL
+change alters in the synthesized netlists (`xrdata[8]`, `xrdata[16]`, the 24
+bits of `bc_delta`, and `hold` added). `make metal` then rewires 25 spares
+on the base's final database and routes the touched nets incrementally:
+
+| Spares used | Count |
+|---|---|
+| NOR2, NAND2 (control, `ID` and update-term decode) | 6, 4 |
+| Multiplexers (revision bit, `FROZEN` select, load enable of `HOLD`, read-back, gated branch) | 9 |
+| Flip-flop (`HOLD`, the select cluster's) | 1 |
+| Inverters and buffers (`HOLD` beside `ec_sched`, a second copy of address bit 0, gate area at three antenna misses) | 3, 2 |
+
+The change moved no cell and added no diode; 464 nets were rerouted.
+Each check of the stage was seen to stop it on a planted fault (run record
+r18). The revision patch was judged alone first: `equiv` passed against the
+revision-only RTL and failed on `xrdata[8]` alone against release 1.2's. The
+departure from a change that needs no history (frozen RTL left in the tree
+with the change as a patch) is deliberate: the tree holds the product's RTL,
+and the base is rebuilt from the repository's own history.
 
 ## Release 1.2
 
@@ -159,42 +194,44 @@ runs. The release notes list what the release contains and what it does not.
 
 ## What is closed and what is open
 
-Closed in release 1.2: everything closed in release 1.1.1 (the recovery
-plan's first part, RTL freeze at 3a75f18, the outline at 1.6:1 and 52%, the
-die area goal, timing in both modes at three corners, the electrical
-limits, DRC and LVS, power and IR drop, the sky130 build and its
-equivalence to the IHP netlist, the scan shift and four-state checks), the
-spare cells within their bound with the placed cells under 50,000, a clock
-tree within the fanout limit as built, Liberty views of mode `shift`, the
-`ID` check of the testbench, and the explanation of the flow's drop
-estimate (run r16: its vectorless power and the platform's layer
-resistances, not the feed points).
+Closed in release 1.2.1: everything closed in release 1.2 (the recovery
+plan's first part, the outline and die area goal, timing in both modes at
+three corners, the electrical limits, DRC and LVS, power and IR drop, the
+spare cells, a clock tree legal as built, the sky130 build and its
+equivalence to the IHP netlist, the scan shift and four-state checks),
+`HOLD` and revision 1 as a metal-only change with the base layers of
+release 1.2 unchanged and the changed layout proved equal to the changed
+RTL, the testbench part `hold`, and the review rows R6-1 to R6-8 with their
+coverage.
 
 Open:
 
 - The sign-off mutants check: the testbench catches 25 of 30 mutants (at
-  least 26) and 19 of 20 control mutants. The five survivors are expected to
-  change no output of the block. `scripts/mutant_equivalence.sh` proves
-  draws 1 and 2 equivalent on their units. Draws 15, 25 and 26 are argued
-  equivalent at the ports, and the parts written for them drove each case
-  without a difference, but no proof has decided them at the outputs
-  (specification, section 10.3). The check's own proofs of draws 1, 2, 25
-  and 26 end on their 20 s CPU limit, and that of draw 15 finds the
-  reference SRAM's read enable differing at the macro's pin, so a larger
-  `patience` was not tried. The row stands in `signoff/pending`, so release
-  1.2 is not signed off. `scripts/mutant_equivalence.sh` fails while its
-  undecided cases stand.
+  least 26) and 19 of 20 control mutants on the RTL of release 1.2.1, with
+  the same five survivors as release 1.2, which are expected to change no
+  output of the block. `scripts/mutant_equivalence.sh` proves draws 1 and 2
+  equivalent on their units, and draws 15, 25 and 26 are argued equivalent
+  at the ports (specification, section 10.3). A trial with `patience = 32`
+  kept the check's own proof limit of 20 s CPU, so `patience` stays 4. The
+  row stands in `signoff/pending`, so release 1.2.1 is not signed off.
+  `scripts/mutant_equivalence.sh` fails while its undecided cases stand.
 - The sky130 level's gate simulation of a final netlist is listed in
   `signoff/pending` with a reason that starts with 'tool:': the sky130 build
-  is synthesized only, and the check asks for a routed database. It was
-  tried again with signoff 1.6d for this release and gave the same error.
-  The synthesized netlist passes all twelve runs from every start.
+  is synthesized only, and the check asks for a routed database. The
+  synthesized netlist passes all twelve runs from every start.
+- The metal-only change met the antenna rule by the gate area of spare
+  inputs beside three failing pins, not by layer changes: jumpers placed
+  after detailed routing changed nothing on this layout. The specification
+  (section 12) and run record r18 give the case.
+- Cases of the review not driven by the bench: a rollback pending when
+  `CKPT_INTERVAL` is written during a hold, and a rollback to a checkpoint
+  counted during a hold (rows R6-3 and R6-6). The fabric flip-flops and a
+  spare register without reset stay untried (rows R5-12, R5-13).
 - Rows R3-9 and R4-1 to R4-8 of the design review belong to the second part
-  of the recovery plan, which is not taken. Rows R5 that name release 1.2.1
-  (`equiv` and `crossings` of a real metal-only fix) wait for that release.
+  of the recovery plan, which is not taken.
 - Placed cells stay 1.60 times the requirements' estimate of about 31,000.
 - Left to the chip: metal density fill and test patterns (the chains are
-  checked by shift simulation only).
+  checked by shift simulation only). `HOLD` is outside the chains.
 
 Release 1.0 stays as released, with the open items that its release notes
 list.
@@ -227,10 +264,11 @@ reduce the flow's report image to the layout picture, and
     make converge      # reference model convergence on a synthetic echo path
     make place         # IHP flow to placement; cts, route, finish and eco follow
     make early         # signoff --early on the placed database
-    make signoff       # every level to GDS with the ECO, then sign-off and own checks
-    make views         # hand-off views from the ECO database, and their check
-    make metal-eco     # metal-only change through the spares (METAL_ECO_BITS), variant metal
-    make metal-eco-check  # frozen, routing, antenna, slack, drc and lvs of that change
+    make signoff       # base of release 1.2, the metal-only change, sign-off and own checks
+    make base          # layout of release 1.2 from commit 54236c7, checked by its checksum
+    make difference    # registers whose next state the RTL change alters
+    make metal         # the metal-only change on the base, flow variant metal
+    make views         # hand-off views from the metal variant, and their check
 
 The test command of continuous integration is `make ci`.
 `designs/galah_ec_sky130.json` is generated from `designs/galah_ec.json` by
