@@ -28,7 +28,11 @@ the scan chains, so scan neither sets nor observes it, and it is unknown in a
 capture cycle. While it is unknown, a stuck-at fault on the path from the
 update term into ``bc_delta`` cannot be detected in one capture. The figures
 of the sections below stay those of release 1.2 unless a table names release
-1.2.1, because the change moves no port path.
+1.2.1, because the change moves no port path. ``make views`` on the
+database of release 1.2.1 (run r18) passed its check on all 13 items, both
+modes at every corner, with the Liberty arcs within 0.25 ps of sign-off's
+timing, and the abstract LEF written from it equals, byte for byte, the one
+written from the rebuilt base of release 1.2.
 
 The block is a rectangle with its origin at the south-west corner of the die.
 Its outline, read from the routed database, is given below. Release 1.0 was
@@ -525,7 +529,7 @@ period.
 Open items
 ==========
 
-The items below are open in release 1.2. The mutants check and the sky130
+The items below are open in release 1.2.1. The mutants check and the sky130
 final gate simulation stand in the sign-off pending list, the second with a
 reason that starts with 'tool:'. Run r17 ended ``SIGNOFF OPEN`` on the IHP
 level with the mutants check as its only open check, so release 1.2 is not
@@ -539,7 +543,7 @@ on its row, as in release 1.0.
    * - Item
      - State
    * - Mutants check
-     - Open. With the testbench of release 1.2 the check catches 25 of 30
+     - Open. With the testbench of release 1.2.1, on its RTL, the check catches 25 of 30
        mutants against at least 26, and 19 of 20 control mutants against at
        least 14. Its own proofs of draws 1, 2, 25 and 26 end on their CPU
        limit, and that of draw 15 finds the reference SRAM's read enable
@@ -559,9 +563,14 @@ on its row, as in release 1.0.
      - The GDS holds filler cells but no metal fill. The chip must fill the
        block's area with its own rules.
    * - Spare cells
-     - 274 spares and 70 ties in 34 clusters (specification, section 8.5).
-       A fix through them must keep the base layers, and is judged by the
-       sign-off ``frozen`` check against the final database of release 1.2.
+     - 274 spares and 70 ties in 34 clusters (specification, section 8.5),
+       of which release 1.2.1 uses 25 (section 12). A later fix must keep the
+       base layers, and is judged by the sign-off ``frozen`` check against
+       the final database of release 1.2, which ``make base`` rebuilds.
+   * - ``HOLD`` and scan
+     - ``HOLD`` is outside the scan chains and unknown in a capture cycle.
+       Test generation must load it through its write decode or count the
+       faults that it masks as untestable.
    * - Test patterns
      - No ATPG patterns are delivered. The chains are checked by a shift
        simulation of the final netlist.

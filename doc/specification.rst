@@ -2508,3 +2508,52 @@ cluster lose all their loads, and their nets are removed because the router
 cannot route a net of one pin. ``HOLD`` is a spare flip-flop, so it has no scan
 input and joins no chain, like every spare.
 
+Results of release 1.2.1
+------------------------
+
+The figures below are those of the record run r18 on the change of commit
+309784e, against release 1.2's record run r16. The change moved no port
+path, and the worst paths of both runs are the same.
+
+.. list-table:: Release 1.2.1 against release 1.2
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Release 1.2 (run r16)
+     - Release 1.2.1 (run r18)
+   * - Placed cells
+     - 49,520
+     - 49,520
+   * - Spares used and left
+     - none, 274
+     - 25, 249
+   * - Nets rerouted by the change
+     - ---
+     - 464
+   * - Setup slack, ``func``, slow (ns)
+     - +0.088
+     - +0.087
+   * - Hold slack, fast (ns)
+     - +0.050
+     - +0.050
+   * - Setup slack, ``shift``, slow (ns)
+     - +5.25
+     - +5.25
+   * - Power at the workload (mW)
+     - 77.7
+     - 77.7
+   * - Static drop, worst rail
+     - 0.039% (``VSS``)
+     - 0.039% (``VSS``)
+   * - Synthesized cells
+     - 40,901
+     - 41,591
+
+The synthesized cells are those of ``files.synth``, the changed RTL
+synthesized on its own. ``ec_regs`` grows by 28 cells and ``ec_sched`` by 11,
+while ABC maps units whose RTL did not change differently from release 1.2's
+synthesis: 766 more cells in the lanes and 106 fewer in ``ec_guard``, among
+others. That netlist serves only ``equiv``, the sky130 level and the kit
+equivalence. The layout keeps the cells of release 1.2.
+
