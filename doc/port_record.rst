@@ -66,47 +66,66 @@ The sky130 figures come from the sky130 synthesis (``flow/sky130/config.mk``)
 and the IHP figures from the synthesis step of the IHP flow
 (``flow/config.mk``), both on the same RTL. Release 1.1 is taken from the
 synthesis of run r13, which gives the same counts as that of run r11e, and
-release 1.0 from run r10. The cell counts are below.
+release 1.0 from run r10. Release 1.2.1 is counted by
+``scripts/cell_classes.py`` on the synthesis of its changed RTL (run r18),
+which gives release 1.1's IHP counts exactly on release 1.2's synthesis. The
+layout of release 1.2.1 keeps release 1.2's cells, so its IHP column counts
+only the netlist that ``equiv`` and the kit equivalence read. The cell counts
+are below.
 
 .. list-table:: Cells by class after synthesis
    :header-rows: 1
-   :widths: 24 19 19 19 19
+   :widths: 22 13 13 13 13 13 13
 
    * - Class
      - IHP 1.0
      - IHP 1.1
+     - IHP 1.2.1
      - sky130 1.0
      - sky130 1.1
+     - sky130 1.2.1
    * - Logic
      - 43,490
      - 30,066
+     - 30,728
      - 41,953
      - 35,551
+     - 35,462
    * - Flip-flops
      - 8,390
      - 8,394
+     - 8,395
      - 8,760
      - 8,764
+     - 8,765
    * - Tie cells
      - 27
      - 27
+     - 27
+     - 25
      - 25
      - 25
    * - Buffers
      - 3,254
      - 2,118
+     - 2,145
      - 2,157
      - 1,483
+     - 1,469
    * - Clock gates
      - 128
      - 296
+     - 296
      - 128
+     - 296
      - 296
    * - Total
      - 55,289
      - 40,901
+     - 41,591
      - 53,023
      - 46,119
+     - 46,017
 
 The areas of the same cells are given in the next table.
 
