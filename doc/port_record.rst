@@ -474,6 +474,10 @@ netlists of release 1.1.
    * - Input
      - Result
      - Run time
+   * - Release 1.2.1 (run r19), IHP flow netlist of the changed RTL against
+       the sky130 netlist
+     - PASS, 8,395 registers matched, miter of 16,784 latches proved
+     - in the release run
    * - Release 1.1 (run r13), IHP flow netlist against the sky130 netlist
      - PASS, 8,394 registers matched, miter of 16,782 latches reduced to
        none by signal correspondence and proved

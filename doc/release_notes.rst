@@ -53,6 +53,22 @@ The changes of release 1.2.1 and their reasons are listed below.
      - ``HOLD`` needs its own tests, and the bench had silently dropped 6 of
        the 8 back-to-back transfers of ``errors``
 
+Results
+-------
+
+The release run r19, ``make signoff`` in a clean clone of commit d23d022
+with its history, rebuilt the base layers with the recorded checksum and the
+change byte for byte as the record run r18 made it. It gave SIGNOFF OPEN on
+``galah_ec`` with only the mutants check open (30 checks passed, the record
+check 17 of 17), ``equiv`` and ``rtl`` passed, and ``frozen`` found no change
+in the base layers, clock tree, ports, pins, pin order or outline. The sky130
+level ended SIGNOFF PARTIAL on its 'tool:' row as before, and the kit
+equivalence, scan shift, four-state and targets checks passed. Setup is
++0.087 ns, hold +0.050 ns and power 77.7 mW, with the 49,520 placed cells of
+release 1.2. Release 1.2.1 is not signed off while the mutants row stands
+(25 of 30 caught, at least 26). Metal density fill and test patterns are left
+to the chip, and ``HOLD`` is outside the scan chains.
+
 Release 1.2
 ===========
 

@@ -253,6 +253,16 @@ marks a figure that the run did not reach.
      - 0
      - 49,520
      - 1,021,366
+   * - r19
+     - 4b5cad6
+     - make signoff, clean clone of d23d022
+     - +0.087
+     - 0
+     - +0.050
+     - 0
+     - 0
+     - 49,520
+     - 1,021,366
 
 Rows r11a to r11d are trials of uncommitted working trees on the way to
 release 1.1. Their cells are placed cells unless marked. Row r16a gives the
@@ -301,6 +311,8 @@ The records below describe the runs that decided something.
   its commit, the synthesized difference, the revision patch alone, the six
   builds of the ``HOLD`` patch, the planted faults of the change stage, the
   mutants trial with a larger ``patience``, and the record run.
+* ``r19_release_run.rst``: ``make signoff`` of release 1.2.1 from a clean
+  clone with its history, with the verdict and a comparison with r17.
 * ``kit_equivalence_limit.rst``: the kit equivalence script fails when its
   proof time limit runs out, shown on a planted fault, and the proof of
   release 1.1 by signal correspondence with its planted fault.

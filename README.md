@@ -26,7 +26,7 @@ r18 on its layout gave SIGNOFF OPEN with only the mutants check open (25 of
 30 caught, at least 26, on its row in `signoff/pending`): `equiv` proved
 all 8,392 registers of the changed layout equal to the changed RTL's
 synthesis, `rtl` passed, and `frozen` found no change in the base layers,
-clock tree, ports, pins, pin order or outline. The release run r19, `make signoff` in a clean clone of d23d022 with an empty build folder, had not ended when this was written, so the sky130 level, the kit equivalence and the own scripts have no figure of release 1.2.1 yet. Every target of
+clock tree, ports, pins, pin order or outline. The release run r19, `make signoff` in a clean clone of d23d022 with its history, an empty build folder and the locked limits beside it, rebuilt the base with the recorded checksum and the change byte for byte, and gave SIGNOFF OPEN with only the mutants check open (30 passed, record 17 of 17). The sky130 level, the kit equivalence and the own scripts passed as configured. Continuous integration passed on d23d022 in 739 s. Every target of
 release 1.2 holds, with the same 49,520 placed cells, 77.7 mW, setup
 +0.087 ns and hold +0.050 ns.
 
@@ -60,8 +60,8 @@ named. Release 1.1.1's figures are in `doc/release_notes.rst`.
 | Die area | 1.1: 5.79 to 5.86 mm2 | 6.025 mm2 | 5.823 mm2 | 5.823 mm2 | sign-off goals |
 | Static IR drop per rail at the strap crossings | 3% (block's share 1%) | VDD 0.047%, VSS 0.040% | VDD 0.037%, VSS 0.039% | VDD 0.037%, VSS 0.039% | sign-off ir |
 | Equal to the RTL | proved | proved | proved | proved (`equiv` 8,392 registers, `rtl`) | sign-off equiv, rtl |
-| sky130 netlist under the same testbench | pass | 12 of 12 runs from every start | 12 of 12 runs from every start | (release run r19) | sky130 level, gatesim |
-| sky130 and IHP netlists equal outside the wrappers | proved | proved, 8,390 registers | proved, 8,394 registers | (release run r19) | `scripts/kit_equivalence.sh` |
+| sky130 netlist under the same testbench | pass | 12 of 12 runs from every start | 12 of 12 runs from every start | 12 of 12 runs from every start (r19) | sky130 level, gatesim |
+| sky130 and IHP netlists equal outside the wrappers | proved | proved, 8,390 registers | proved, 8,394 registers | proved, 8,395 registers (r19) | `scripts/kit_equivalence.sh` |
 | Coverage | 90% of lines and branches | 99.6%, 98.2% | 99.8%, 98.8% | 99.8%, 98.9% | sign-off coverage |
 | Mutants | 85% of 30, 70% of 20 control | 27 of 30, 19 of 20 | 25 of 30 (open), 19 of 20 | 25 of 30 (open), 19 of 20 | sign-off mutants |
 | DRC and LVS with the kit's decks | clean | 0 violations; LVS match | 0 violations; LVS match | 0 violations; LVS match | sign-off drc, lvs |
@@ -69,7 +69,8 @@ named. Release 1.1.1's figures are in `doc/release_notes.rst`.
 
 Run records are in `runs/` (`runs/r10_final_signoff.rst`,
 `runs/r14_release_run.rst`, `runs/r16_record_run.rst`,
-`runs/r17_release_run.rst` and `runs/r18_record_run.rst`, among others), and the run table is
+`runs/r17_release_run.rst`, `runs/r18_record_run.rst` and
+`runs/r19_release_run.rst`, among others), and the run table is
 `runs/README.rst`. The figures that the sign-off command records are in
 `runs/signoff.csv`, written by run r18.
 
