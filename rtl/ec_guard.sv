@@ -108,6 +108,7 @@ module ec_guard (
   logic [15:0] count      [16];
   logic [15:0] restarted;
   logic [15:0] dirty;
+  logic [15:0] ckpt_cleared;
   logic [15:0] fresh;
   logic [30:0] power      [16];
   logic [7:0]  warm       [16];
@@ -558,7 +559,9 @@ module ec_guard (
 
   // A record reaches the count at D+6 and a CKPT_INTERVAL write at w+2, so a
   // write from D to D+4 restarts the count before the pass advances it. The
-  // checkpoint count V is cleared at w+1, before a pass end at the same edge.
+  // checkpoint count V is cleared at w+1. A checkpoint pass in flight at the
+  // write, one whose end is at w+1 or later and whose D is at w or earlier,
+  // advances L and leaves V at 0.
   logic ckpt_write_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -579,7 +582,7 @@ module ec_guard (
       for (int l = 0; l < 16; l++) begin
         if (pass_end[l] && end_applied_checkpoint && clean) begin
           live[l]        <= live[l] + 2'd1;
-          checkpoints[l] <= (ckpt_write || checkpoints[l] == 2'd0) ? 2'd1 :
+          checkpoints[l] <= (ckpt_write || ckpt_cleared[l]) ? 2'd0 :
                             (checkpoints[l] == 2'd3) ? 2'd3 : checkpoints[l] + 2'd1;
         end else if (pass_end[l] && end_applied_checkpoint) begin
           checkpoints[l] <= ckpt_write ? 2'd0 : (checkpoints[l] == 2'd3) ? 2'd2 : checkpoints[l];
@@ -677,15 +680,21 @@ module ec_guard (
     end
   end
 
+  // A CKPT_INTERVAL write performed from a line's decision point D on marks
+  // the line's pass as in flight at the write, so that its end adds no
+  // checkpoint.
   always_ff @(posedge state_clk or negedge rst_n) begin
     if (!rst_n) begin
-      dirty <= '0;
+      dirty        <= '0;
+      ckpt_cleared <= '0;
     end else begin
       for (int l = 0; l < 16; l++) begin
         if (notice_2 && notice_line_2 == 4'(l)) begin
-          dirty[l] <= event_now[l];
+          dirty[l]        <= event_now[l];
+          ckpt_cleared[l] <= ckpt_write;
         end else begin
-          dirty[l] <= dirty[l] || event_now[l];
+          dirty[l]        <= dirty[l] || event_now[l];
+          ckpt_cleared[l] <= ckpt_cleared[l] || ckpt_write;
         end
       end
     end
