@@ -850,10 +850,12 @@ stays untested.
      - Section 9.4 is rewritten. Checkpoint passes go on under a hold and
        copy the held set, so a rollback marked during the hold restores the
        held coefficients once a checkpoint has been counted after the write
-       of ``CKPT_INTERVAL``. A checkpoint pass that adapted before the hold
-       took effect and completes after the clear also holds the held set,
-       because the line's next pass is held, so the sequence does not depend
-       on the gap between the two writes. A rollback pending when
+       of ``CKPT_INTERVAL``. A checkpoint pass in flight at that write may
+       have adapted before the hold took effect, and its checkpoint slot
+       would hold the set from before its own update. Such a pass therefore
+       advances *L* but adds no checkpoint, so every checkpoint counted after
+       the write is taken by a held pass and the sequence does not depend on
+       the gap between the two writes. A rollback pending when
        ``CKPT_INTERVAL`` is written still restores the older checkpoint, and
        the section says so.
      - bench part ``hold`` (line 3: ``HOLD`` then the ``CKPT_INTERVAL``

@@ -584,8 +584,10 @@ is.
        one value of each register, old or new.
    * - Write of ``CKPT_INTERVAL`` and a checkpoint pass in flight
      - The write sets *V* = 0 and restarts every line's interval count. A
-       checkpoint pass that completes after the write still adds its
-       checkpoint.
+       checkpoint pass in flight at the write, one whose decision point is at
+       or before the edge at which the write is performed and whose end is
+       applied at a later edge, advances *L* but adds no checkpoint, so *V*
+       stays 0 after it.
    * - Reference sample and its line's decision point
      - A sample taken at edge ``D - 2`` or earlier belongs to *D*; one taken at
        ``D - 1`` or later belongs to the next decision point.

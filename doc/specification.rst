@@ -227,9 +227,11 @@ have overwritten part of the oldest checkpoint. A restore pass that is not
 clean leaves the rollback pending, so the next pass that is not frozen is a
 restore pass again.
 
-The end of a pass is applied at one edge after ``D + 26``. A write of
-``CKPT_INTERVAL`` whose clear of *V* falls at that edge is applied first, so
-a clean checkpoint pass then leaves ``V = 1``. An event at that edge sees *V*
+The end of a pass is applied at one edge after ``D + 26``. A clean
+checkpoint pass in flight at a write of ``CKPT_INTERVAL``, one performed at
+an edge from *D* to the edge before the end, sets ``L = L+1`` and leaves
+``V = 0``, so every checkpoint counted after the write is taken by a pass
+that was decided after it. An event at that edge sees *V*
 and *L* as they were before the pass's end, so it marks a rollback only if
 ``V >= 1`` before the end.
 
