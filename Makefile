@@ -16,15 +16,14 @@ RESULTS      = $(BUILD)/flow/results/ihp-sg13g2/galah_ec/base
 SIGNOFF      = signoff run signoff/galah_ec.toml
 
 .PHONY: help ci test bench mutants coverage converge synth floorplan place cts route finish \
-        early check-floorplan layout base difference metal sky130 sky130-design sky130-bench \
+        early check-floorplan layout sky130 sky130-design sky130-bench \
         sky130-early kit-equivalence scan-shift xprop targets views eco signoff clean
 
 help:
 	@echo "test            lock, design, bench, mutants and coverage (signoff)"
 	@echo "converge        reference model convergence on a synthetic echo path"
 	@echo "synth .. finish ORFS stages of the IHP level, each from the saved database"
-	@echo "base            base layers of release 1.2, built from its commit and checked"
-	@echo "metal           metal-only change of release 1.2.1 on the base layers"
+	@echo "eco             scripted ECO on the routed database (the judged layout)"
 	@echo "early           signoff --early on the placed database"
 	@echo "check-floorplan floorplan, pin and scan targets of the placed design"
 	@echo "sky130          sky130 synthesis of the same RTL"
@@ -104,44 +103,6 @@ eco: finish
 
 layout: eco
 
-# ------------------------------------------------------------------------------
-# Release 1.2.1: base layers of release 1.2 and the metal-only change
-# ------------------------------------------------------------------------------
-
-BASE_RESULTS    = $(BUILD)/base/src/build/flow/results/ihp-sg13g2/galah_ec/eco
-DIFFERENCE      = $(BUILD)/difference/difference.txt
-METAL_PATCH    ?= hold
-METAL_VARIANT  ?= metal
-METAL_BITS     ?= 8
-METAL_ORFS      = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
-                  DESIGN_CONFIG=$(ROOT)/flow/config.mk WORK_HOME=$(BUILD)/flow \
-                  FLOW_VARIANT=$(METAL_VARIANT) NUM_CORES=$(THREADS)
-METAL_RESULTS   = $(ECO_RESULTS)/$(METAL_VARIANT)
-
-base:
-	scripts/base_build.sh
-
-# Registers whose next state the RTL change alters, from both synthesized trees
-difference: base synth
-	scripts/synth_difference.py $(BASE_RESULTS)/../base/1_2_yosys.v $(RESULTS)/1_2_yosys.v $(DIFFERENCE) \
-	  --base $$(awk '$$1 == "commit" { print $$2 }' runs/base_checksum.txt)
-
-# The change is made again only when its inputs' content changes
-metal: base difference
-	mkdir -p $(METAL_RESULTS)
-	inputs=$$(cat $(BASE_RESULTS)/6_final.odb flow/metal_eco.tcl $(DIFFERENCE) | sha256sum | cut -d' ' -f1)-$(METAL_PATCH)-$(METAL_BITS); \
-	if [[ -f $(METAL_RESULTS)/6_final.odb && "$$(cat $(METAL_RESULTS)/inputs.txt 2>/dev/null)" == "$$inputs" ]]; then \
-	  echo "metal: $(METAL_RESULTS) is up to date"; \
-	else \
-	  rm -f $(METAL_RESULTS)/inputs.txt && \
-	  METAL_ECO_INPUT_DIR=$(BASE_RESULTS) METAL_ECO_OUTPUT_VARIANT=$(METAL_VARIANT) \
-	    METAL_ECO_PATCH=$(METAL_PATCH) METAL_ECO_REVISION_BITS="$(METAL_BITS)" METAL_ECO_DIFFERENCE=$(DIFFERENCE) \
-	    $(METAL_ORFS) run RUN_SCRIPT=$(ROOT)/flow/metal_eco.tcl RUN_LOG_NAME_STEM=6_0_metal_eco && \
-	  $(METAL_ORFS) do-6_report do-gds && \
-	  cp $(BASE_RESULTS)/1_2_yosys.v $(METAL_RESULTS)/ && \
-	  echo "$$inputs" > $(METAL_RESULTS)/inputs.txt; \
-	fi
-
 early: place
 	$(SIGNOFF) --early $(RESULTS)/3_place.odb --out $(BUILD)/signoff/early
 
@@ -189,18 +150,16 @@ targets: place
 # Sign-off
 # ------------------------------------------------------------------------------
 
-# The base layers come from release 1.2's commit and the judged layout is
-# the metal-only change on them. Every check runs even when an earlier one
-# fails; the status is the worst.
-signoff: metal sky130
+# Every check runs even when an earlier one fails; the status is the worst
+signoff: eco sky130
 	status=0; \
 	signoff run signoff/galah_ec_sky130.toml --only lock,design,bench,size,gatesim \
 	  --out $(BUILD)/signoff/galah_ec_sky130 || status=1; \
 	scripts/kit_equivalence.sh || status=1; \
-	scripts/scan_shift.sh $(METAL_RESULTS)/6_final.v || status=1; \
+	scripts/scan_shift.sh $(ECO_RESULTS)/$(ECO_VARIANT)/6_final.v || status=1; \
 	scripts/xprop.sh || status=1; \
-	TARGETS_ODB=$(METAL_RESULTS)/6_final.odb scripts/targets.tcl || status=1; \
-	$(SIGNOFF) -D variant=$(METAL_VARIANT) -j 12 || status=1; \
+	TARGETS_ODB=$(ECO_RESULTS)/$(ECO_VARIANT)/6_final.odb scripts/targets.tcl || status=1; \
+	$(SIGNOFF) -D variant=$(ECO_VARIANT) -j 12 || status=1; \
 	exit $$status
 
 # ------------------------------------------------------------------------------
@@ -208,7 +167,7 @@ signoff: metal sky130
 # ------------------------------------------------------------------------------
 
 # Built from the released database as it stands, which must exist
-VIEWS_ODB ?= $(METAL_RESULTS)/6_final.odb
+VIEWS_ODB ?= $(ECO_RESULTS)/$(ECO_VARIANT)/6_final.odb
 VIEWS_DIR ?= $(BUILD)/views
 
 views:

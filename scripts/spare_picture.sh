@@ -7,7 +7,7 @@
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
-odb=${1:-build/flow/results/ihp-sg13g2/galah_ec/metal/6_final.odb}
+odb=${1:-build/flow/results/ihp-sg13g2/galah_ec/eco/6_final.odb}
 width=1600
 work=$(mktemp -d)
 trap 'rm -rf "$work"' EXIT
