@@ -341,7 +341,8 @@ in flight on the chip's bus at that moment are lost.
 
 The traffic must also keep the contracts below. Outside them the block still
 answers every received sample in 4 cycles, but the residual may be an
-alignment error or paired with another estimate.
+alignment error or paired with another estimate, the impulse flag and the
+line's guard state are not specified, and event counts may be lost.
 
 .. list-table:: Traffic contracts
    :header-rows: 1

@@ -217,7 +217,8 @@ coefficient, reference and statistics word. During reset ``pt_out``,
 * reference samples are dropped;
 * AHB-Lite transfers are answered with ERROR and nothing is performed;
 * a transfer that was waiting for the core when ``rst_n`` fell is ended with
-  ERROR.
+  ERROR, or OKAY if the core finished the access before ``rst_n`` fell (a read
+  then returns the word read).
 
 Edge *S* is the first edge at which ``rx_ready`` is sampled high after a core
 reset. With ``test_mode`` low, *S* is between 1,026 and 1,030 edges after the first edge at which
@@ -288,7 +289,8 @@ and ``res_line`` hold the last residual (0 after a core reset). The latency is
 falls only while the statistics update queue is nearly full. A sample that has
 been accepted is never lost, other than by a core reset. Rate contract: two received samples of one line
 are at least 250 cycles apart, and a sample of line *l* is offered only after
-the first reference sample of line *l* (below).
+the first reference sample of line *l* (below). Outside it the impulse flag
+and the line's guard state are not specified.
 
 Numbering and pairing
 ---------------------
@@ -388,7 +390,9 @@ word addresses are supported.
    * - Write to a read-only register
      - OKAY, ignored
    * - Transfer waiting for the core when ``rst_n`` falls
-     - ERROR; a write may or may not have been performed
+     - ERROR, or OKAY if the core finished the access before ``rst_n`` fell
+       (a read then returns the word read). With ERROR a write may or may
+       not have been performed.
 
 Every access to a mapped address is performed once, in the core domain, in the
 order of the transfers. An ERROR response takes two cycles, as AHB-Lite
@@ -527,7 +531,8 @@ counts. Every count wraps modulo 2^32.
      - nothing; they hold what software writes
 
 Under the rate contracts every increment reaches its word within 600 cycles
-after the traffic that caused it stops.
+of the residual, event or pass that causes it. Outside them increments may be
+lost.
 
 Adaptation hold
 ---------------
@@ -588,6 +593,8 @@ is.
        or before the edge at which the write is performed and whose end is
        applied at a later edge, advances *L* but adds no checkpoint, so *V*
        stays 0 after it.
+   * - Write of ``CKPT_INTERVAL`` and an event at the edge of its clear of *V*
+     - The event sees *V* before the clear.
    * - Reference sample and its line's decision point
      - A sample taken at edge ``D - 2`` or earlier belongs to *D*; one taken at
        ``D - 1`` or later belongs to the next decision point.

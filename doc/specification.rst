@@ -233,7 +233,8 @@ an edge from *D* to the edge before the end, sets ``L = L+1`` and leaves
 ``V = 0``, so every checkpoint counted after the write is taken by a pass
 that was decided after it. An event at that edge sees *V*
 and *L* as they were before the pass's end, so it marks a rollback only if
-``V >= 1`` before the end.
+``V >= 1`` before the end. A rollback that it marks stays pending after a
+restore pass that ends there.
 
 Impulse guard
 =============
@@ -472,7 +473,7 @@ core domain to the fabric side. Each level crosses through a two-flop
        only when a read completes
    * - ``core_busy``
      - core to fabric
-     - Level, high from taking a request until its ``xack`` has dropped
+     - Level, high from taking a request until its ``xack`` drops
    * - ``core_unavail``
      - core to fabric
      - Level, high in core reset and during the sweep (reset value 1)
@@ -487,7 +488,8 @@ An access runs in four steps:
    ``xrdata`` before ``xack`` rises.
 #. ``ec_ahb`` sees ``xack`` high, takes ``xrdata`` for a read, completes the
    transfer with OKAY and drops ``xreq``.
-#. ``ec_regs`` sees ``xreq`` low, drops ``xack`` and then ``core_busy``.
+#. ``ec_regs`` sees ``xreq`` low, drops ``xack`` and ``core_busy`` at the
+   same edge.
 
 The held data change only between accesses, so they are stable for at least
 two cycles of the destination clock before they are sampled. While the
