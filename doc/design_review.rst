@@ -859,9 +859,13 @@ stays untested.
        ``CKPT_INTERVAL`` is written still restores the older checkpoint, and
        the section says so.
      - bench part ``hold`` (line 3: ``HOLD`` then the ``CKPT_INTERVAL``
-       rewrite, *V* reads 0 and no rollback is marked). A rollback pending
-       when the interval is written, and a rollback to a checkpoint counted
-       during the hold, are not driven
+       rewrite, *V* reads 0 and no rollback is marked) and part
+       ``hold_ckpt`` (line 5: ``HOLD`` performed at ``D + 8`` of a checkpoint
+       pass and ``CKPT_INTERVAL`` 19 edges later, then a burst flag; writes
+       alone at ``D - 1``, *D*, ``D + 27`` and ``D + 28``). Writes from
+       ``D + 1`` to ``D + 26`` rest on the model. A rollback pending when the
+       interval is written, and a rollback to a checkpoint counted during the
+       hold, are not driven
    * - R6-7
      - The planned bench part for ``HOLD`` drives an impulse under a hold and
        reads revision 1, but takes no reset. A mutant that drops the reset of

@@ -589,10 +589,9 @@ is.
        one value of each register, old or new.
    * - Write of ``CKPT_INTERVAL`` and a checkpoint pass in flight
      - The write sets *V* = 0 and restarts every line's interval count. A
-       checkpoint pass in flight at the write, one whose decision point is at
-       or before the edge at which the write is performed and whose end is
-       applied at a later edge, advances *L* but adds no checkpoint, so *V*
-       stays 0 after it.
+       checkpoint pass in flight at the write, one for which the write is
+       performed at an edge from its decision point *D* to ``D + 27``,
+       advances *L* but adds no checkpoint, so *V* stays 0 after it.
    * - Write of ``CKPT_INTERVAL`` and an event at the edge of its clear of *V*
      - The event sees *V* before the clear.
    * - Reference sample and its line's decision point

@@ -229,7 +229,7 @@ restore pass again.
 
 The end of a pass is applied at one edge after ``D + 26``. A clean
 checkpoint pass in flight at a write of ``CKPT_INTERVAL``, one performed at
-an edge from *D* to the edge before the end, sets ``L = L+1`` and leaves
+an edge from *D* to ``D + 27``, sets ``L = L+1`` and leaves
 ``V = 0``, so every checkpoint counted after the write is taken by a pass
 that was decided after it. An event at that edge sees *V*
 and *L* as they were before the pass's end, so it marks a rollback only if
@@ -1433,7 +1433,10 @@ passes only when every part has passed. Each part can also be run alone with
        lines at once
      - pass
    * - ``errors``
-     - Alignment errors, overruns, rate violations and AHB-Lite errors
+     - Alignment errors, overruns, rate violations and AHB-Lite errors; then
+       ``hold``, the adaptation hold; then ``hold_ckpt``, ``CKPT_INTERVAL``
+       writes at the edges of a checkpoint pass and the hold sequence with
+       its two writes 19 edges apart
      - pass
    * - ``limits``
      - Every statistics word of every line wrapping, the estimate and a

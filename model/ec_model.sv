@@ -295,6 +295,7 @@ package ec_model_pkg;
     bit     pass_held[LINES];
     bit     pass_blocked[LINES];
     bit     pass_event[LINES];
+    bit     pass_cleared[LINES];
     int     pass_coef[LINES][TAPS];
 
     // estimates
@@ -449,6 +450,7 @@ package ec_model_pkg;
         pass_held[l]       = 0;
         pass_blocked[l]    = 0;
         pass_event[l]      = 0;
+        pass_cleared[l]    = 0;
         for (int t = 0; t < TAPS; t++)
           pass_coef[l][t] = 0;
         store_pending[l]   = 0;
@@ -579,6 +581,8 @@ package ec_model_pkg;
           for (int l = 0; l < LINES; l++) begin
             valid_ckpt[l] = 0;
             interval[l]   = 0;
+            if (pass_active[l])
+              pass_cleared[l] = 1;
           end
         end
         A_THR_RATIO:  thr_ratio  = data[7:0];
@@ -617,6 +621,10 @@ package ec_model_pkg;
             (changes[i].open || now <= changes[i].last + USE_TAIL))
           ambiguous($sformatf("%s meets a write of CKPT_INTERVAL in flight", what));
       end
+      use_ckpt_cut(what);
+    endfunction
+
+    function void use_ckpt_cut(string what);
       if (uncertain.exists(A_CKPT))
         ambiguous($sformatf("%s after a write of CKPT_INTERVAL cut by a fabric reset", what));
     endfunction
@@ -751,6 +759,7 @@ package ec_model_pkg;
       pass_held[line]       = hold;
       pass_blocked[line]    = 0;
       pass_event[line]      = 0;
+      pass_cleared[line]    = 0;
       passes_total++;
       if (adapts) begin
         adapting_passes++;
@@ -829,10 +838,14 @@ package ec_model_pkg;
         return;
       clean = !pass_blocked[line] && !pass_event[line];
       if (pass_kind[line] == KIND_CHECKPOINT) begin
-        use_ckpt_state($sformatf("end of checkpoint pass of line %0d", line));
+        // A write that the ports have not answered yet leaves V at 0 whether it
+        // meets the end or follows it, so only a write cut by a fabric reset,
+        // which may never be performed, leaves the end open.
+        use_ckpt_cut($sformatf("end of checkpoint pass of line %0d", line));
         if (clean) begin
-          live[line]       = (live[line] + 1) % 4;
-          valid_ckpt[line] = (valid_ckpt[line] < 3) ? valid_ckpt[line] + 1 : 3;
+          live[line] = (live[line] + 1) % 4;
+          if (!pass_cleared[line])
+            valid_ckpt[line] = (valid_ckpt[line] < 3) ? valid_ckpt[line] + 1 : 3;
           count(line, ST_CHECKPOINT);
         end else if (valid_ckpt[line] > 2)
           valid_ckpt[line] = 2;
