@@ -43,6 +43,7 @@ export SYNTH_HDL_FRONTEND = slang
 export SYNTH_HIERARCHICAL = 1
 export ABC_AREA           = 1
 export REMOVE_ABC_BUFFERS = 1
+export SYNTH_CANONICALIZE_TCL = $(PROJECT_DIR)/flow/synth_canonicalize.tcl
 export ABC_CLOCK_PERIOD_IN_PS = 10000
 
 # Carry chains as Brent-Kung trees. The platform's Kogge-Stone map costs

@@ -36,6 +36,7 @@ export VERILOG_FILES = $(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv)) \
                        $(sort $(wildcard $(PROJECT_DIR)/rtl/sky130/*.sv))
 export SYNTH_HDL_FRONTEND     = slang
 export SYNTH_HIERARCHICAL     = 1
+export SYNTH_CANONICALIZE_TCL = $(PROJECT_DIR)/flow/synth_canonicalize.tcl
 export ABC_AREA               = 1
 export ABC_CLOCK_PERIOD_IN_PS = 10000
 
