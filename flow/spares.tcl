@@ -200,6 +200,46 @@ proc ::spare_find_span {x y width} {
 set ::spare_cells  0
 set ::spare_report {}
 
+# Tied inputs of a cluster, high ties first, and the tie levels in turn
+proc ::spare_inputs {kind index} {
+  set db [ord::get_db]
+  set inputs {}
+  foreach {cell master_name} [::spare_kind $kind $index] {
+    set master [$db findMaster $master_name]
+    if {![$master isSequential]} {
+      foreach mterm [$master getMTerms] {
+        if {[$mterm getIoType] eq "INPUT" && [$mterm getSigType] eq "SIGNAL"} {
+          lappend inputs [list $cell [$mterm getName]]
+        }
+      }
+    } else {
+      lappend inputs [list $cell D]
+    }
+  }
+
+  # Revision multiplexers keep A0 high, so that a fix joins only A1 and S
+  if {$kind ne "revision"} {
+    return [list $inputs {lo hi}]
+  }
+  set high {}
+  set low {}
+  foreach input $inputs {
+    if {[lindex $input 1] eq "A0"} {
+      lappend high $input
+    } else {
+      lappend low $input
+    }
+  }
+  return [list [concat $high $low] {hi lo lo}]
+}
+
+# Cells of a cluster with its ties
+proc ::spare_size {kind index} {
+  lassign [::spare_inputs $kind $index] inputs levels
+  set ties [expr {([llength $inputs] + $::spare_tie_loads - 1) / $::spare_tie_loads}]
+  return [expr {[llength [::spare_kind $kind $index]] / 2 + $ties}]
+}
+
 proc ::spare_cluster {name kind index x y unit domain} {
   set block [ord::get_db_block]
   set db    [ord::get_db]
@@ -212,33 +252,7 @@ proc ::spare_cluster {name kind index x y unit domain} {
     lappend masters $cell $master
     incr width [$master getWidth]
   }
-  set inputs {}
-  foreach {cell master} $masters {
-    if {![$master isSequential]} {
-      foreach mterm [$master getMTerms] {
-        if {[$mterm getIoType] eq "INPUT" && [$mterm getSigType] eq "SIGNAL"} {
-          lappend inputs [list $cell [$mterm getName]]
-        }
-      }
-    } else {
-      lappend inputs [list $cell D]
-    }
-  }
-  # Revision multiplexers keep A0 high, so that a fix joins only A1 and S
-  set levels {lo hi}
-  if {$kind eq "revision"} {
-    set high {}
-    set low {}
-    foreach input $inputs {
-      if {[lindex $input 1] eq "A0"} {
-        lappend high $input
-      } else {
-        lappend low $input
-      }
-    }
-    set inputs [concat $high $low]
-    set levels {hi lo lo}
-  }
+  lassign [::spare_inputs $kind $index] inputs levels
   set tie_count [expr {([llength $inputs] + $::spare_tie_loads - 1) / $::spare_tie_loads}]
   set tie_width [$db findMaster sg13g2_tielo]
   incr width [expr {$tie_count * [$tie_width getWidth]}]
@@ -318,12 +332,31 @@ foreach inst [$block getInsts] {
   dict incr density $column,$row
 }
 
+# Squares with enough cells, densest first, as many as the bound leaves
+# after the unit clusters
+set unit_cells [expr {[::spare_size select 0] + [::spare_size revision 0] + [::spare_size fabric 0] + 3 * [::spare_size base 0]}]
+set grid_limit [expr {($::spare_max_cells - $unit_cells) / [::spare_size base 0]}]
+set squares {}
+dict for {square count} $density {
+  lassign [split $square ,] column row
+  if {$count >= $::spare_min_cells && $column >= 0 && $column < $grid_x && $row >= 0 && $row < $grid_y} {
+    lappend squares [list $square $count]
+  }
+}
+set squares [lsort -integer -decreasing -index 1 [lsort -index 0 $squares]]
+set kept [dict create]
+foreach entry [lrange $squares 0 [expr {$grid_limit - 1}]] {
+  dict set kept [lindex $entry 0] 1
+}
+if {[llength $squares] > $grid_limit} {
+  puts "Spares: [llength $squares] squares with at least $::spare_min_cells cells, the densest $grid_limit kept"
+}
+
 set spares {}
 set index 0
 for {set row 0} {$row < $grid_y} {incr row} {
   for {set column 0} {$column < $grid_x} {incr column} {
-    set count [expr {[dict exists $density $column,$row] ? [dict get $density $column,$row] : 0}]
-    if {$count < $::spare_min_cells} {
+    if {![dict exists $kept $column,$row]} {
       continue
     }
     set x [expr {$centre_x + int(($column - $grid_x / 2.0) * $pitch) + $half}]
