@@ -18,21 +18,18 @@ sign-off, unless a table names another run. Release 1.2 has the outline,
 pins, grid and floorplan of release 1.1, with spare cells added (section on
 open items).
 
-Release 1.2.1 changes release 1.2 in the metal layers alone, so its outline,
-pins, grid, cells and clock tree are those of release 1.2, and its abstract
-LEF equals release 1.2's. It adds ``HOLD``, bit 16 of ``FROZEN``, which holds
-the adaptation of every line (interface, section 9.4), and ``ID`` reads
-revision 1 (0x4543_0108). Software that wrote ``FROZEN`` with bit 16 set, as
-a register walk does, now sets ``HOLD``. ``HOLD`` is a spare flip-flop outside
-the scan chains, so scan neither sets nor observes it, and it is unknown in a
-capture cycle. While it is unknown, a stuck-at fault on the path from the
-update term into ``bc_delta`` cannot be detected in one capture. The figures
-of the sections below stay those of release 1.2 unless a table names release
-1.2.1, because the change moves no port path. ``make views`` on the
-database of release 1.2.1 (run r18) passed its check on all 13 items, both
-modes at every corner, with the Liberty arcs within 0.25 ps of sign-off's
-timing, and the abstract LEF written from it equals, byte for byte, the one
-written from the rebuilt base of release 1.2.
+Release 1.3 is laid out again from its RTL (run r20) with the outline,
+pins, grid, floorplan and constraints of release 1.2. It keeps ``HOLD``, bit
+16 of ``FROZEN`` (interface, section 9.4), which release 1.2.1 added, and
+``ID`` reads revision 1 (0x4543_0108) as in release 1.2.1. Software that
+wrote ``FROZEN`` with bit 16 set, as a register walk does, sets ``HOLD``.
+``HOLD`` is an ordinary flip-flop in the scan chains. The one change at the
+ports since release 1.2.1 is that a checkpoint pass in flight at a write of
+``CKPT_INTERVAL`` adds no checkpoint (interface, section 10). The figures
+of the sections below stay those of release 1.2 unless a table names
+release 1.3. ``make views`` on the database of run r20, one session a
+corner, passed its check on all 13 items, both modes at every corner, with
+the Liberty arcs within 0.26 ps of sign-off's timing.
 
 The block is a rectangle with its origin at the south-west corner of the die.
 Its outline, read from the routed database, is given below. Release 1.0 was
@@ -530,12 +527,13 @@ period.
 Open items
 ==========
 
-The items below are open in release 1.2.1. The mutants check and the sky130
-final gate simulation stand in the sign-off pending list, the second with a
-reason that starts with 'tool:'. Run r17 ended ``SIGNOFF OPEN`` on the IHP
-level with the mutants check as its only open check, so release 1.2 is not
-signed off while that row stands. The sky130 level ended ``SIGNOFF PARTIAL``
-on its row, as in release 1.0.
+The items below are open in release 1.3. The placed-cell target, the
+mutants check and the sky130 final gate simulation stand in the sign-off
+pending list, the last with a reason that starts with 'tool:'. The record
+run r20 ended ``SIGNOFF OPEN`` on the IHP level with the mutants check as
+its only open check, and the project's targets script fails on the placed
+cells, so release 1.3 is not signed off. The sky130 level ends ``SIGNOFF
+PARTIAL`` on its row, as in release 1.0.
 
 .. list-table:: Open items
    :header-rows: 1
@@ -544,9 +542,9 @@ on its row, as in release 1.0.
    * - Item
      - State
    * - Mutants check
-     - Open. With the testbench of release 1.2.1, on its RTL, the check catches 25 of 30
-       mutants against at least 26, and 19 of 20 control mutants against at
-       least 14. Its own proofs of draws 1, 2, 25 and 26 end on their CPU
+     - Open. With the testbench of release 1.3, on its RTL (run r20), the
+       check catches 25 of 30 mutants against at least 26, and 18 of 20
+       control mutants against at least 14. Its own proofs of draws 1, 2, 25 and 26 end on their CPU
        limit, and that of draw 15 finds the reference SRAM's read enable
        differing at the macro's pin.
    * - Surviving mutants
@@ -555,7 +553,8 @@ on its row, as in release 1.0.
        15, 25 and 26 are argued equivalent at the block's ports, and the
        parts written for them drove each case without a difference, but no
        proof has decided them. Of the control survivors, draw 105 is proved
-       equivalent.
+       equivalent, and draw 110 fails the bench part ``ckpt_flag`` when made
+       by hand, which the check has not yet confirmed.
    * - sky130 final gate simulation
      - The check asks for a routed database to write a final netlist, and
        the sky130 build is synthesized only. The synthesized sky130 netlist
@@ -563,15 +562,15 @@ on its row, as in release 1.0.
    * - Metal density fill
      - The GDS holds filler cells but no metal fill. The chip must fill the
        block's area with its own rules.
+   * - Placed cells
+     - 50,449 against at most 50,000 (specification, section 13). The
+       synthesis of the present RTL maps unchanged units into more cells
+       than release 1.2's did.
    * - Spare cells
-     - 274 spares and 70 ties in 34 clusters (specification, section 8.5),
-       of which release 1.2.1 uses 25 (section 12). A later fix must keep the
-       base layers, and is judged by the sign-off ``frozen`` check against
-       the final database of release 1.2, which ``make base`` rebuilds.
-   * - ``HOLD`` and scan
-     - ``HOLD`` is outside the scan chains and unknown in a capture cycle.
-       Test generation must load it through its write decode or count the
-       faults that it masks as untestable.
+     - 266 spares and 68 ties in 33 clusters (specification, section 8.5),
+       all free. A later metal-only fix must keep the base layers of release
+       1.3, and is judged by the sign-off ``frozen`` check against its final
+       database.
    * - Test patterns
      - No ATPG patterns are delivered. The chains are checked by a shift
        simulation of the final netlist.

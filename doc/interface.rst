@@ -424,8 +424,8 @@ unmapped.
      - RO
      - 0x4543_0108
      - Block identifier. Bits 31:16 read 0x4543, bits 15:8 hold the
-       block's revision (1 in release 1.2.1, 0 in releases 1.0 to 1.2)
-       and bits 7:0 give the lane count. A metal-only release sets the
+       block's revision (1 in releases 1.2.1 and 1.3, 0 in releases 1.0 to
+       1.2) and bits 7:0 give the lane count. A metal-only release sets the
        revision through the spare cells beside the read data register.
    * - 0x804
      - ``CKPT_INTERVAL``

@@ -66,12 +66,12 @@ The sky130 figures come from the sky130 synthesis (``flow/sky130/config.mk``)
 and the IHP figures from the synthesis step of the IHP flow
 (``flow/config.mk``), both on the same RTL. Release 1.1 is taken from the
 synthesis of run r13, which gives the same counts as that of run r11e, and
-release 1.0 from run r10. Release 1.2.1 is counted by
-``scripts/cell_classes.py`` on the synthesis of its changed RTL (run r18),
-which gives release 1.1's IHP counts exactly on release 1.2's synthesis. The
-layout of release 1.2.1 keeps release 1.2's cells, so its IHP column counts
-only the netlist that ``equiv`` and the kit equivalence read. The cell counts
-are below.
+release 1.0 from run r10. Release 1.3 is counted by
+``scripts/cell_classes.py`` on the synthesis of its RTL in run r20, which is
+also the netlist that its layout places. With private names numbered per
+module before synthesis (commit 0f5758c), the same RTL gives 41,153 cells on
+IHP (logic 30,273) and 46,706 on sky130 (logic 36,131). The cell counts are
+below.
 
 .. list-table:: Cells by class after synthesis
    :header-rows: 1
@@ -80,24 +80,24 @@ are below.
    * - Class
      - IHP 1.0
      - IHP 1.1
-     - IHP 1.2.1
+     - IHP 1.3
      - sky130 1.0
      - sky130 1.1
-     - sky130 1.2.1
+     - sky130 1.3
    * - Logic
      - 43,490
      - 30,066
-     - 30,728
+     - 30,889
      - 41,953
      - 35,551
-     - 35,462
+     - 35,509
    * - Flip-flops
      - 8,390
      - 8,394
-     - 8,395
+     - 8,411
      - 8,760
      - 8,764
-     - 8,765
+     - 8,781
    * - Tie cells
      - 27
      - 27
@@ -108,10 +108,10 @@ are below.
    * - Buffers
      - 3,254
      - 2,118
-     - 2,145
+     - 2,206
      - 2,157
      - 1,483
-     - 1,469
+     - 1,462
    * - Clock gates
      - 128
      - 296
@@ -122,10 +122,10 @@ are below.
    * - Total
      - 55,289
      - 40,901
-     - 41,591
+     - 41,829
      - 53,023
      - 46,119
-     - 46,017
+     - 46,073
 
 The areas of the same cells are given in the next table.
 
@@ -220,26 +220,30 @@ adds 386 fewer hold cells.
 
 .. list-table:: Placed IHP cells by class
    :header-rows: 1
-   :widths: 40 15 15 15 15
+   :widths: 36 12 12 12 12 12
 
    * - Class
      - r05
      - r10
      - r13
      - r16
+     - r20
    * - Logic
      - 43,487
      - 43,487
      - 30,062
      - 30,062
+     - 30,882
    * - Flip-flops (scan)
      - 8,387
      - 8,387
      - 8,391
      - 8,391
+     - 8,408
    * - Clock gates
      - 128
      - 128
+     - 296
      - 296
      - 296
    * - Tie cells
@@ -247,48 +251,60 @@ adds 386 fewer hold cells.
      - 104
      - 102
      - 102
+     - 102
    * - Repair buffers (scan-enable tree, tie and port buffers included)
      - 8,663
      - 8,967
      - 8,820
      - 8,866
+     - 9,050
    * - Clock tree buffers
      - 978
      - 984
      - 593
      - 577
+     - 605
    * - Hold cells
      - 609
      - 1,037
      - 1,055
      - 669
+     - 551
    * - Antenna diodes
      - 252
      - 274
      - 243
      - 213
+     - 221
    * - Placed, spares, macros and fill aside
      - 62,608
      - 63,368
      - 49,562
      - 49,176
+     - 50,115
    * - Spares and spare ties
      - ---
      - ---
      - ---
      - 344
+     - 334
    * - Total placed, spares included
      - 62,608
      - 63,368
      - 49,562
      - 49,520
+     - 50,449
 
 Release 1.1 places 13,806 fewer cells than release 1.0, and its 49,562 cells
 are within the limit of 50,000 in the specification, section 11.5. Logic
 accounts for 13,425 of the difference and the clock tree for 391, while the
 hold cells and the repair buffers stay close to those of release 1.0.
 Release 1.2 holds 344 spares and ties and still places 42 fewer cells than
-release 1.1, because its ECO stage added 386 fewer hold cells.
+release 1.1, because its ECO stage added 386 fewer hold cells. Release 1.3
+(run r20) places 929 cells more than release 1.2 and misses the limit by
+449: its synthesis maps units whose RTL did not change into 820 more logic
+cells, and the repair adds 184 more buffers, while the hold cells fall by
+118.
 
 Macro map
 =========

@@ -4,6 +4,78 @@ Galah-EC release notes
 
 .. sectnum::
 
+Release 1.3
+===========
+
+Release 1.3 is not yet declared. It mends the adaptation hold of release 1.2.1. A checkpoint pass in
+flight at a write of ``CKPT_INTERVAL`` now advances the live slot but adds no
+checkpoint, so after ``HOLD`` and a write of ``CKPT_INTERVAL`` every counted
+checkpoint holds the held set, whatever the gap between the two writes. The
+block is laid out again from its RTL, because the change reaches the
+checkpoint count of all sixteen lines, which the spare cells near the guard
+cannot rebuild.
+
+Changes
+-------
+
+The changes of release 1.3 and their reasons are listed below.
+
+.. list-table:: Changes since release 1.2.1
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Change
+     - Reason
+   * - A checkpoint pass in flight at a ``CKPT_INTERVAL`` write, one for
+       which the write is performed from its decision point *D* to
+       ``D + 27``, advances *L* and leaves *V* at 0 (interface, section 10)
+     - In release 1.2.1 such a pass set *V* = 1, and its checkpoint held the
+       set from before its own update. With the fabric clock slightly fast,
+       the two writes of the hold sequence can be performed 19 edges apart,
+       and a rollback then restored a set other than the held one
+   * - The layout is built again by ``make eco``, and ``make signoff`` judges
+       it without a ``[frozen]`` table. ``HOLD`` is an ordinary flip-flop in
+       the scan chains
+     - A metal-only change would need logic at each line's checkpoint count
+   * - ``make base``, ``make difference`` and ``make metal`` leave the
+       Makefile. Their scripts (``scripts/base_build.sh``,
+       ``scripts/synth_difference.py``, ``flow/metal_eco.tcl``) stay in the
+       tree and run at commit 99fc936
+     - The layout no longer rests on release 1.2's base layers
+   * - The testbench's ``errors`` run gains the part ``hold_ckpt``, and the
+       bench's fabric clock can shorten one phase
+     - The new outcome needs a test that places both writes on the edges of
+       a checkpoint pass, and fails on release 1.2.1's RTL
+   * - Documents: the outcomes outside the rate contracts, an event at the
+       end of a restore pass, a transfer waiting when ``rst_n`` falls, the
+       arrival of statistics increments, a ``CKPT_INTERVAL`` write against
+       an event, and the order in which ``ec_regs`` drops ``xack`` and
+       ``core_busy``
+     - The block already behaved so, and the documents left these open or
+       stated them wrongly
+
+``ID`` still reads revision 1 (0x4543_0108), so software cannot tell release
+1.3 from release 1.2.1 by that register.
+
+Results
+-------
+
+The first layout of this RTL, run r20 (commit 39a4467, sign-off with
+``--record`` of commit 20c12f5), gave SIGNOFF OPEN on ``galah_ec`` with only
+the mutants check open (28 checks passed). ``equiv`` proved all 8,408
+registers equal to its synthesis, ``rtl`` passed, and gate simulation passed
+24 of 24, the new part included. Setup is +0.106 ns, hold +0.050 ns, power
+78.1 mW and the worst static drop 0.033%. The kit equivalence, scan shift,
+four-state check and views (13 of 13) passed. The targets script fails on
+the placed cells, 50,449 against at most 50,000. Commit 0f5758c numbers the
+private names per module before synthesis, so that identical lanes map
+alike (41,163 synthesized cells in a trial, against 41,839), and commit
+9f799a2 keeps the spare grid within its bound when more squares qualify.
+The second layout with both, run r22, had not ended when these notes were
+written, and no release run has been made. The control mutant 110 that the
+new rule brought into the draw survived run r20, and the part ``ckpt_flag``
+was written for it afterwards.
+
 Release 1.2.1
 =============
 

@@ -789,7 +789,9 @@ outside macros and placement blockages. A further cluster stands at the
 centroid of each of ``ec_guard``, ``ec_sched`` and ``ec_stats`` (base) and of
 ``ec_ahb`` (fabric, whose two flip-flops can form a synchronizer). The select
 and revision clusters stand beside the read data register ``xrdata`` of
-``ec_regs``. The placement script stops if spares and ties together pass 350
+``ec_regs``. The unit clusters take 64 cells, which leaves room for 28 grid
+clusters under the bound of 350, so where more squares qualify the densest
+28 are kept. The placement script stops if spares and ties together pass 350
 cells.
 
 The select cluster rebuilds the ``ID`` select from the request address. Four
@@ -830,11 +832,11 @@ higher layer. The fix is judged by ``frozen`` against this release's final
 database, keeping ``base_layers``, ``clock_tree``, ``ports``, ``pins``,
 ``pin_order`` and ``outline``.
 
-The clusters of run r16 stand as below, at the centre of each cluster's
+The clusters of run r20 stand as below, at the centre of each cluster's
 cells. Cluster ``grid_C_R`` belongs to column *C* and row *R* of the grid,
 counted from the south-west square.
 
-.. list-table:: Spare clusters of release 1.2 (run r16)
+.. list-table:: Spare clusters of release 1.3 (run r20)
    :header-rows: 1
    :widths: 24 16 16 16 14 14
 
@@ -970,12 +972,6 @@ counted from the south-west square.
      - 2,575.0
      - 1,105.7
      - 10
-   * - ``grid_9_3``
-     - base
-     - grid
-     - 2,875.0
-     - 1,105.7
-     - 10
    * - ``grid_2_4``
      - base
      - grid
@@ -1015,45 +1011,47 @@ counted from the south-west square.
    * - ``regs_select``
      - select
      - ``ec_regs``
-     - 1,807.4
-     - 1,188.8
+     - 1,735.0
+     - 1,154.8
      - 12
    * - ``regs_revision``
      - revision
      - ``ec_regs``
-     - 1,767.8
-     - 1,188.8
+     - 1,695.4
+     - 1,154.8
      - 11
    * - ``ahb``
      - fabric
      - ``ec_ahb``
-     - 1,614.2
-     - 1,279.5
+     - 1,595.0
+     - 1,272.0
      - 11
    * - ``guard``
      - base
      - ``ec_guard``
-     - 2,161.2
-     - 962.0
+     - 2,127.6
+     - 909.1
      - 10
    * - ``sched``
      - base
      - ``ec_sched``
-     - 1,441.2
-     - 912.9
+     - 1,453.2
+     - 1,071.6
      - 10
    * - ``stats``
      - base
      - ``ec_stats``
-     - 1,993.7
-     - 890.2
+     - 2,010.5
+     - 1,158.6
      - 10
 
 Each grid and unit base cluster holds 8 spares and 2 ties, the fabric
 cluster 9 and 2, the select cluster 9 and 3 and the revision cluster 8 and 3.
-In all, the 34 clusters hold 274 spares and 70 ties (344 cells): 35 NAND2,
-37 NOR2, 32 inverters, 32 buffers, 32 delay cells, 40 multiplexers, 16 AOI21,
-16 OAI21 and 34 flip-flops, with 36 low and 34 high ties.
+In all, the 33 clusters of run r20 hold 266 spares and 68 ties (334 cells):
+34 NAND2, 36 NOR2, 31 inverters, 31 buffers, 31 delay cells, 39
+multiplexers, 16 AOI21, 15 OAI21 and 33 flip-flops, with 35 low and 33 high
+ties. The grid depends on global placement, and release 1.2 (run r16) had
+one grid cluster more, ``grid_9_3``.
 
 Pins
 ----
@@ -1436,7 +1434,8 @@ passes only when every part has passed. Each part can also be run alone with
      - Alignment errors, overruns, rate violations and AHB-Lite errors; then
        ``hold``, the adaptation hold; then ``hold_ckpt``, ``CKPT_INTERVAL``
        writes at the edges of a checkpoint pass and the hold sequence with
-       its two writes 19 edges apart
+       its two writes 19 edges apart; then ``ckpt_flag``, checkpoint passes
+       made unclean at ``V = 0`` and ``V = 1``
      - pass
    * - ``limits``
      - Every statistics word of every line wrapping, the estimate and a
@@ -1599,6 +1598,14 @@ difference at the ports.
      - ``ec_guard`` with its reset synchronizer
      - equivalent, 229 s. It takes the cleared ``ckpt_write`` inside the
        reset, before anything that it feeds is released.
+
+On the RTL of release 1.3 (run r20) the draw keeps the five survivors above
+and control mutant 105, and adds control mutant 110 (``ec_guard.sv`` line
+588, the test of ``V = 3`` in the branch of a checkpoint pass that is not
+clean, stuck at 1), which set ``V = 2`` after any such pass. The check then
+caught 25 of 30 and 18 of 20. The part ``ckpt_flag`` makes checkpoint passes
+unclean at ``V = 0`` and ``V = 1`` and fails on that mutation made by hand.
+The check has not been run again with it.
 
 Control mutant 111 (``sum_unit.in_valid`` never reset) is caught by the
 test-mode trial of ``reset_traffic``. With ``test_mode`` low it is not
@@ -2366,6 +2373,10 @@ final databases of both releases.
 Metal-only change of release 1.2.1
 ==================================
 
+Release 1.3 is laid out again from its RTL (section 13), so the change below
+is not part of its layout. ``make base``, ``make difference`` and ``make
+metal`` run at commit 99fc936.
+
 Release 1.2.1 adds ``HOLD`` (section 3.3) and sets the revision in ``ID`` to 1
 by a change in the metal layers alone. Its base layers are exactly those of
 release 1.2, and the changed RTL is proved equal to the changed layout.
@@ -2563,4 +2574,61 @@ while ABC maps units whose RTL did not change differently from release 1.2's
 synthesis: 766 more cells in the lanes and 106 fewer in ``ec_guard``, among
 others. That netlist serves only ``equiv``, the sky130 level and the kit
 equivalence. The layout keeps the cells of release 1.2.
+
+Layout of release 1.3
+=====================
+
+Release 1.3 changes the rule of a checkpoint pass in flight at a write of
+``CKPT_INTERVAL`` (section 4.2). Each line of ``ec_guard`` gains a flag,
+cleared at the line's decision point and set by every write from then on,
+and a clean checkpoint pass that ends with the flag set advances *L* and
+leaves *V* at 0. The change reaches the two checkpoint count bits of all
+sixteen lines, 32 registers in the guard's line banks, and the spares near
+``ec_guard`` hold one flip-flop, so the block is laid out again by ``make
+eco`` with the outline, floorplan, grid, pins and constraints of release
+1.2. ``HOLD`` and the flags are ordinary flip-flops in the scan chains, and
+the spare clusters are placed again on the grid that global placement gives
+(section 8.5).
+
+The figures below come from the record run r20 against release 1.2.1's
+record run r18.
+
+.. list-table:: Release 1.3 against release 1.2.1
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Release 1.2.1 (run r18)
+     - Release 1.3 (run r20)
+   * - Synthesized cells
+     - 41,591 (layout of 40,901)
+     - 41,829
+   * - Placed cells (at most 50,000)
+     - 49,520
+     - 50,449
+   * - Spares and ties, clusters
+     - 274 and 70, 34 (25 spares used)
+     - 266 and 68, 33 (none used)
+   * - Setup slack, ``func``, slow (ns)
+     - +0.087
+     - +0.106
+   * - Hold slack, fast (ns)
+     - +0.050
+     - +0.050
+   * - Setup slack, ``shift``, slow (ns)
+     - +5.25
+     - +4.91
+   * - Power at the workload (mW)
+     - 77.7
+     - 78.1
+   * - Static drop, worst rail
+     - 0.039% (``VSS``)
+     - 0.033% (``VSS``)
+
+The placed cells miss the bound of 50,000 by 449. The logic placed from the
+synthesis of the present RTL is 820 cells larger than release 1.2's, although
+the RTL added since then (``HOLD``, the revision field and the sixteen flags)
+takes a few dozen cells. The growth comes from how the synthesis maps units
+whose RTL did not change, as it already did for release 1.2.1's RTL (section
+12). The miss stands in the sign-off pending list.
 

@@ -263,6 +263,16 @@ marks a figure that the run did not reach.
      - 0
      - 49,520
      - 1,021,366
+   * - r20
+     - 39a4467
+     - GDS and ECO, record run on 20c12f5
+     - +0.106
+     - 0
+     - +0.050
+     - 0
+     - 0
+     - 50,449
+     - 1,026,790
 
 Rows r11a to r11d are trials of uncommitted working trees on the way to
 release 1.1. Their cells are placed cells unless marked. Row r16a gives the
@@ -313,6 +323,9 @@ The records below describe the runs that decided something.
   mutants trial with a larger ``patience``, and the record run.
 * ``r19_release_run.rst``: ``make signoff`` of release 1.2.1 from a clean
   clone with its history, with the verdict and a comparison with r17.
+* ``r20_record_run.rst``: release 1.3 laid out again from its RTL, why a
+  metal-only change did not serve, its record run, the control mutant that
+  the new rule exposed, and the placed-cell miss.
 * ``kit_equivalence_limit.rst``: the kit equivalence script fails when its
   proof time limit runs out, shown on a planted fault, and the proof of
   release 1.1 by signal correspondence with its planted fault.

@@ -10,45 +10,51 @@ flat in IHP SG13G2 at 100 MHz with ten SRAM macros (eight 1024x32 two-port
 coefficient banks, a 256x64 reference history and a 512x32 statistics
 memory), and the same RTL is synthesized for sky130.
 
-![Layout of release 1.2.1 (run r18), the metal-only change on the base layers of release 1.2](runs/galah_ec_layout.png)
+![Layout of run r20, the first layout of the release 1.3 RTL](runs/galah_ec_layout.png)
 
-![Spare clusters over the placed cells and the macros: grid clusters red, unit clusters blue, a yellow ring where release 1.2.1 uses spares](runs/galah_ec_spares.png)
+![Spare clusters of run r20 over the placed cells and the macros: grid clusters red, unit clusters blue; none is used](runs/galah_ec_spares.png)
 
 **Status.** Release 1.0 (commit 69525c6, run r10) is signed off: SIGNOFF
-PASS on `galah_ec`. Release 1.2.1 adds `HOLD`, bit 16 of `FROZEN`, which
-stops the adaptation of every line at once, and reads revision 1 in `ID`.
-It is made in the metal layers alone through 25 of the spare cells of
-release 1.2, whose base layers it keeps exactly: `make base` builds them
-from release 1.2's commit 54236c7 and checks their checksum, so a release
-sign-off needs a clone with the repository's history. Release 1.2.1 is declared on the commit
-that adds its release run record, and it is not signed off. The record run
-r18 on its layout gave SIGNOFF OPEN with only the mutants check open (25 of
-30 caught, at least 26, on its row in `signoff/pending`): `equiv` proved
-all 8,392 registers of the changed layout equal to the changed RTL's
-synthesis, `rtl` passed, and `frozen` found no change in the base layers,
-clock tree, ports, pins, pin order or outline. The release run r19, `make signoff` in a clean clone of d23d022 with its history, an empty build folder and the locked limits beside it, rebuilt the base with the recorded checksum and the change byte for byte, and gave SIGNOFF OPEN with only the mutants check open (30 passed, record 17 of 17). The sky130 level, the kit equivalence and the own scripts passed as configured. Continuous integration passed on d23d022 in 739 s. Every target of
-release 1.2 holds, with the same 49,520 placed cells, 77.7 mW, setup
-+0.087 ns and hold +0.050 ns.
+PASS on `galah_ec`. Release 1.2.1 (declared on 99fc936) is the last declared
+release, not signed off. The work towards release 1.3 mends its adaptation
+hold: a checkpoint pass in flight at a write of `CKPT_INTERVAL` now advances
+the live slot but adds no checkpoint, so after `HOLD` and that write every
+counted checkpoint holds the held set, whatever the gap between the two
+writes (interface, section 10). The block is laid out again from its RTL,
+because the change reaches the checkpoint count of all sixteen lines. The
+first layout (run r20, commit 39a4467) gave SIGNOFF OPEN with only the
+mutants check open: `equiv` proved all 8,408 registers equal to its
+synthesis, `rtl` passed, and timing met at every corner in both modes with
+setup +0.106 ns and hold +0.050 ns. It misses one target of the
+specification: it places 50,449 cells against at most 50,000, because the
+synthesis mapped identical lanes to different cell counts. Commit 0f5758c
+numbers the private names per module before synthesis, which gave 41,163
+synthesized cells instead of 41,839 in a synthesis-only trial, and the
+second layout with it (run r22, commit 9f799a2, which also caps the spare grid at
+the bound of 350 cells) was started in a clean clone; its figures are not in
+this README. Release 1.3 is not declared, and
+no release run has been made of it. The placed-cell miss and the mutants
+check stand in `signoff/pending`.
 
 ## Targets
 
 The table holds each target of the specification with the figures of
-releases 1.0, 1.2 and 1.2.1. Release 1.0 figures come from run r10 (`make
-signoff` of commit 783ada8), release 1.2 figures from run r17 (`make
-signoff` of commit 54236c7) and release 1.2.1 figures from its record run
-r18 (commit 309784e with the documents of d23d022), unless another source is
-named. Release 1.1.1's figures are in `doc/release_notes.rst`.
+releases 1.0 and 1.2.1 and of the first layout of the release 1.3 RTL.
+Release 1.0 figures come from run r10 (`make signoff` of commit 783ada8),
+release 1.2.1 figures from its record run r18 and the last column from run
+r20 (layout of commit 39a4467, sign-off with `--record` of commit 20c12f5),
+unless another source is named. The figures
+of releases 1.1.1 and 1.2 are in `doc/release_notes.rst`.
 
-| Target | Specification | Release 1.0 (r10) | Release 1.2 (r17) | Release 1.2.1 (r18) | Source |
+| Target | Specification | Release 1.0 (r10) | Release 1.2.1 (r18) | Release 1.3 RTL, run r20 | Source |
 |---|---|---|---|---|---|
-| Placed cells | 1.1: at most 50,000 | 63,368 | 49,520 | 49,520 (none added) | sign-off placement |
-| Spare cells and their ties | 1.2: at most about 350 | --- | 274 spares and 70 ties in 34 clusters | 25 spares used, 249 left | `flow/metal_eco.tcl` report |
-| Metal-only change | base layers exactly release 1.2's | --- | --- | 0 changes in base layers, clock tree, ports, pins, outline; 464 nets rerouted | sign-off frozen |
-| Power at the workload | 1.1: at most 110 mW | 118.9 mW | 77.7 mW | 77.7 mW | sign-off power |
-| Power by group: macros, flip-flops, clock tree, logic | (reported) | 65.3, 26.4, 16.4, 10.7 mW | 44.1, 14.3, 13.3, 6.0 mW | 44.1, 14.3, 13.3, 6.0 mW | sign-off power |
-| Cells, synthesized | reported by unit (specification, section 11) | 55,289 | 40,901 | 41,591 (changed RTL, synthesized on its own) | sign-off size |
-| Core clock, slow corner, 5% OCV, 0.3 ns uncertainty | 100 MHz | setup +0.110 ns (func) | setup +0.088 ns (func) | setup +0.087 ns (func) | sign-off slack |
-| Fabric clock and scan shift | 50 MHz, 25 MHz | met in both modes | met in both modes (shift +5.25 ns) | met in both modes (shift +5.25 ns) | sign-off slack |
+| Placed cells | 1.1: at most 50,000 | 63,368 | 49,520 | **50,449 (missed)** | `scripts/targets.tcl` |
+| Spare cells and their ties | 1.2: at most about 350 | --- | 274 spares and 70 ties, 25 spares used | 266 spares and 68 ties in 33 clusters, none used | `scripts/targets.tcl` |
+| Power at the workload | 1.1: at most 110 mW | 118.9 mW | 77.7 mW | 78.1 mW | sign-off power |
+| Power by group: macros, flip-flops, clock tree, logic | (reported) | 65.3, 26.4, 16.4, 10.7 mW | 44.1, 14.3, 13.3, 6.0 mW | 44.1, 14.4, 13.7, 5.9 mW | sign-off power |
+| Cells, synthesized | reported by unit (specification, section 11) | 55,289 | 41,591 (layout of 40,901) | 41,829 | sign-off size |
+| Core clock, slow corner, 5% OCV, 0.3 ns uncertainty | 100 MHz | setup +0.110 ns (func) | setup +0.087 ns (func) | setup +0.106 ns (func) | sign-off slack |
+| Fabric clock and scan shift | 50 MHz, 25 MHz | met in both modes | met in both modes (shift +5.25 ns) | met in both modes (shift +4.91 ns) | sign-off slack |
 | Hold, slow, typical and fast, 50 ps uncertainty | no violation | worst +0.094 ns | worst +0.050 ns | worst +0.050 ns | sign-off slack |
 | Port budgets against the mean clock arrival | as specified | met | met | met | sign-off sdc and slack |
 | Slew, capacitance and fanout | kit and macro limits | no miss | no miss (worst fanout 7) | no miss (worst fanout 7) | sign-off electrical |
@@ -56,58 +62,67 @@ named. Release 1.1.1's figures are in `doc/release_notes.rst`.
 | Throughput | one sample per line every 256 cycles | 256 cycles | 256 cycles | 256 cycles | bench `workload` |
 | Burst flag to blocked coefficient writes | within 3 cycles | 2 cycles, by assertion | 2 cycles, by assertion | 2 cycles, by assertion | bench |
 | Pass-through register stages | exactly two | two on all 74 bits | two on all 74 bits | two on all 74 bits | `scripts/targets.tcl` |
-| Outline | 1.6:1, 52% starting utilization | 1.5985, 51.98% | 1.6006, 52.06% | 1.6006, 52.06% | `scripts/targets.tcl` |
+| Outline | 1.6:1, 52% starting utilization | 1.5985, 51.98% | 1.6006, 52.06% | 1.6006, 52.16% | `scripts/targets.tcl` |
 | Die area | 1.1: 5.79 to 5.86 mm2 | 6.025 mm2 | 5.823 mm2 | 5.823 mm2 | sign-off goals |
-| Static IR drop per rail at the strap crossings | 3% (block's share 1%) | VDD 0.047%, VSS 0.040% | VDD 0.037%, VSS 0.039% | VDD 0.037%, VSS 0.039% | sign-off ir |
-| Equal to the RTL | proved | proved | proved | proved (`equiv` 8,392 registers, `rtl`) | sign-off equiv, rtl |
-| sky130 netlist under the same testbench | pass | 12 of 12 runs from every start | 12 of 12 runs from every start | 12 of 12 runs from every start (r19) | sky130 level, gatesim |
-| sky130 and IHP netlists equal outside the wrappers | proved | proved, 8,390 registers | proved, 8,394 registers | proved, 8,395 registers (r19) | `scripts/kit_equivalence.sh` |
-| Coverage | 90% of lines and branches | 99.6%, 98.2% | 99.8%, 98.8% | 99.8%, 98.9% | sign-off coverage |
-| Mutants | 85% of 30, 70% of 20 control | 27 of 30, 19 of 20 | 25 of 30 (open), 19 of 20 | 25 of 30 (open), 19 of 20 | sign-off mutants |
+| Static IR drop per rail at the strap crossings | 3% (block's share 1%) | VDD 0.047%, VSS 0.040% | VDD 0.037%, VSS 0.039% | VDD 0.028%, VSS 0.033% | sign-off ir |
+| Equal to the RTL | proved | proved | proved (`equiv` 8,392 registers, `rtl`) | proved (`equiv` 8,408 registers, `rtl`) | sign-off equiv, rtl |
+| sky130 netlist under the same testbench | pass | 12 of 12 runs from every start | 12 of 12 runs from every start (r19) | 12 of 12 runs from every start (sky130 synthesis of 0f5758c, bench of 826d31a) | sky130 level, gatesim |
+| sky130 and IHP netlists equal outside the wrappers | proved | proved, 8,390 registers | proved, 8,395 registers (r19) | proved, 8,411 registers (also with the naming step of 0f5758c) | `scripts/kit_equivalence.sh` |
+| Coverage | 90% of lines and branches | 99.6%, 98.2% | 99.8%, 98.9% | 99.8%, 98.9% | sign-off coverage |
+| Mutants | 85% of 30, 70% of 20 control | 27 of 30, 19 of 20 | 25 of 30 (open), 19 of 20 | 25 of 30 (open), 18 of 20 | sign-off mutants |
 | DRC and LVS with the kit's decks | clean | 0 violations; LVS match | 0 violations; LVS match | 0 violations; LVS match | sign-off drc, lvs |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF OPEN (mutants) | SIGNOFF OPEN (mutants) | `make signoff` |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF OPEN (mutants) | SIGNOFF OPEN (mutants), placed cells missed | `make signoff` |
 
 Run records are in `runs/` (`runs/r10_final_signoff.rst`,
-`runs/r14_release_run.rst`, `runs/r16_record_run.rst`,
-`runs/r17_release_run.rst`, `runs/r18_record_run.rst` and
-`runs/r19_release_run.rst`, among others), and the run table is
+`runs/r17_release_run.rst`, `runs/r19_release_run.rst` and
+`runs/r20_record_run.rst`, among others), and the run table is
 `runs/README.rst`. The figures that the sign-off command records are in
-`runs/signoff.csv`, written by run r18.
+`runs/signoff.csv`, written by run r20.
+
+## Release 1.3 (not declared)
+
+Release 1.3 changes one outcome at the ports. A checkpoint pass in flight at
+a write of `CKPT_INTERVAL`, one for which the write is performed from its
+decision point *D* to `D + 27`, advances the live slot *L* but adds no
+checkpoint, so *V* stays 0 after it (interface, section 10). In release
+1.2.1 such a pass set *V* = 1, and the slot that it counted held the set
+from before its own update. With the fabric clock slightly fast, the two
+writes of the hold sequence (`HOLD`, then `CKPT_INTERVAL`) can be performed
+19 core edges apart, and a rollback then restored a set that was not the
+held one. The bench part `hold_ckpt` drives that case and fails on release
+1.2.1's RTL. `ID` still reads revision 1.
+
+The block is laid out again by `make eco`, because a metal-only change would
+need new logic at the checkpoint count of every line. `HOLD` and the new
+flags are ordinary flip-flops in the scan chains, and the spares stand again
+on the grid that global placement gives, all of them free. The scripts of
+the metal-only change of release 1.2.1 (`scripts/base_build.sh`,
+`scripts/synth_difference.py`, `flow/metal_eco.tcl`) stay in the tree but
+leave the Makefile, so `make` and continuous integration no longer run
+them. They run at commit 99fc936, whose `make base`, `make difference` and
+`make metal` rebuild release 1.2.1.
+
+The first layout of this RTL, run r20, placed 50,449 cells, over the bound
+of 50,000. Its synthesis mapped the eight lanes, identical apart from the
+names that the front end numbers across the whole design, to 2,006 to 2,132
+cells each. `flow/synth_canonicalize.tcl` now numbers those names per
+module before mapping (commit 0f5758c), which makes identical units map
+alike; the second layout, run r22, is built with it.
 
 ## Release 1.2.1
 
-Release 1.2.1 adds `HOLD`, bit 16 of `FROZEN` (interface, section 9.4).
-While it is 1 the update term of every pass is zero, sampled at `D + 8`, so
-software stops and resumes all sixteen lines with one transfer. `ID` reads
-revision 1. With `HOLD` at 0 every port behaves as in release 1.2, except
-that a write to `FROZEN` now sets bit 16. The RTL describes exactly what
-the spare cells build: the revision and the read-back of `HOLD` override the
-read data register's next value by the request address alone.
-
-The change is made in the metal layers alone (specification, section 12).
-`make base` builds release 1.2's layout from its commit 54236c7 with that
-commit's own Makefile at 8 threads and compares the final database with the
-SHA-256 in `runs/base_checksum.txt`, so **a release sign-off needs a clone
-that holds the repository's history**; in a shallow clone `make base` stops
-with a plain message. `make difference` proves which registers the RTL
-change alters in the synthesized netlists (`xrdata[8]`, `xrdata[16]`, the 24
-bits of `bc_delta`, and `hold` added). `make metal` then rewires 25 spares
-on the base's final database and routes the touched nets incrementally:
-
-| Spares used | Count |
-|---|---|
-| NOR2, NAND2 (control, `ID` and update-term decode) | 6, 4 |
-| Multiplexers (revision bit, `FROZEN` select, load enable of `HOLD`, read-back, gated branch) | 9 |
-| Flip-flop (`HOLD`, the select cluster's) | 1 |
-| Inverters and buffers (`HOLD` beside `ec_sched`, a second copy of address bit 0, gate area at three antenna misses) | 3, 2 |
-
-The change moved no cell and added no diode; 464 nets were rerouted.
-Each check of the stage was seen to stop it on a planted fault (run record
-r18). The revision patch was judged alone first: `equiv` passed against the
-revision-only RTL and failed on `xrdata[8]` alone against release 1.2's. The
-departure from a change that needs no history (frozen RTL left in the tree
-with the change as a patch) is deliberate: the tree holds the product's RTL,
-and the base is rebuilt from the repository's own history.
+Release 1.2.1 (declared on 99fc936) adds `HOLD`, bit 16 of `FROZEN`
+(interface, section 9.4). While it is 1 the update term of every pass is
+zero, sampled at `D + 8`, so software stops and resumes all sixteen lines
+with one transfer. `ID` reads revision 1. Its layout is release 1.2's with a
+change in the metal layers alone through 25 spares (specification, section
+12), which moved no cell and added no diode and rerouted 464 nets. At
+commit 99fc936, `make base` builds release 1.2's layout from commit 54236c7
+and checks its SHA-256 against `runs/base_checksum.txt` (a clone with the
+repository's history is needed), `make difference` proves which registers
+the RTL change alters, and `make metal` makes the change. The release run
+r19 rebuilt it byte for byte and gave SIGNOFF OPEN with only the mutants
+check open.
 
 ## Release 1.2
 
@@ -195,44 +210,49 @@ runs. The release notes list what the release contains and what it does not.
 
 ## What is closed and what is open
 
-Closed in release 1.2.1: everything closed in release 1.2 (the recovery
-plan's first part, the outline and die area goal, timing in both modes at
+Closed in the first layout of release 1.3 (run r20): timing in both modes at
 three corners, the electrical limits, DRC and LVS, power and IR drop, the
-spare cells, a clock tree legal as built, the sky130 build and its
-equivalence to the IHP netlist, the scan shift and four-state checks),
-`HOLD` and revision 1 as a metal-only change with the base layers of
-release 1.2 unchanged and the changed layout proved equal to the changed
-RTL, the testbench part `hold`, and the review rows R6-1 to R6-8 with their
-coverage.
+outline and die area goal, the spare cells, a clock tree legal as built, the
+layout proved equal to its RTL, the sky130 build and its equivalence to the
+IHP netlist, the scan shift and four-state checks, the adaptation hold with
+the new rule for a checkpoint pass in flight at a `CKPT_INTERVAL` write, its
+bench part `hold_ckpt` (failing on release 1.2.1's RTL), and the document
+corrections of this release (release notes).
 
 Open:
 
-- The sign-off mutants check: the testbench catches 25 of 30 mutants (at
-  least 26) and 19 of 20 control mutants on the RTL of release 1.2.1, with
-  the same five survivors as release 1.2, which are expected to change no
-  output of the block. `scripts/mutant_equivalence.sh` proves draws 1 and 2
-  equivalent on their units, and draws 15, 25 and 26 are argued equivalent
-  at the ports (specification, section 10.3). A trial with `patience = 32`
-  kept the check's own proof limit of 20 s CPU, so `patience` stays 4. The
-  row stands in `signoff/pending`, so release 1.2.1 is not signed off.
-  `scripts/mutant_equivalence.sh` fails while its undecided cases stand.
+- Placed cells: 50,449 against at most 50,000 in the layout of run r20
+  (`scripts/targets.tcl` fails on this item, row `targets-placed-cells` in
+  `signoff/pending`). The synthesis of the present RTL maps units whose RTL
+  did not change into more cells than release 1.2's did (820 more logic
+  cells after placement). This is the first attempt at this RTL.
+- The sign-off mutants check: 25 of 30 (at least 26) and 18 of 20 control
+  on the RTL of release 1.3. The five survivors are those of release 1.2.1,
+  expected to change no output of the block; `scripts/mutant_equivalence.sh`
+  proves draws 1 and 2 equivalent on their units, and draws 15, 25 and 26
+  are argued equivalent at the ports (specification, section 10.3). Control
+  survivors are draw 105 and draw 110 (the rule of a checkpoint pass that is
+  not clean). The bench part `ckpt_flag` (commit 826d31a) fails on draw 110
+  made by hand; the check has not been run again with it. `scripts/mutant_equivalence.sh` fails while its
+  undecided cases stand.
 - The sky130 level's gate simulation of a final netlist is listed in
   `signoff/pending` with a reason that starts with 'tool:': the sky130 build
   is synthesized only, and the check asks for a routed database. The
   synthesized netlist passes all twelve runs from every start.
-- The metal-only change met the antenna rule by the gate area of spare
-  inputs beside three failing pins, not by layer changes: jumpers placed
-  after detailed routing changed nothing on this layout. The specification
-  (section 12) and run record r18 give the case.
-- Cases of the review not driven by the bench: a rollback pending when
-  `CKPT_INTERVAL` is written during a hold, and a rollback to a checkpoint
-  counted during a hold (rows R6-3 and R6-6). The fabric flip-flops and a
+- Bench cases not driven: a rollback pending when `CKPT_INTERVAL` is
+  written during a hold, a rollback to a checkpoint counted during a hold
+  (rows R6-3 and R6-6), and `CKPT_INTERVAL` writes from `D + 1` to `D + 26`
+  of a checkpoint pass, which rest on the model. The fabric flip-flops and a
   spare register without reset stay untried (rows R5-12, R5-13).
 - Rows R3-9 and R4-1 to R4-8 of the design review belong to the second part
   of the recovery plan, which is not taken.
-- Placed cells stay 1.60 times the requirements' estimate of about 31,000.
+- Placed cells stay 1.63 times the requirements' estimate of about 31,000.
+- A build folder kept across a change of `flow/config.mk` keeps its old
+  synthesis, because the flow does not track its configuration; the stage's
+  results must then be removed by hand. `make signoff` from a clean checkout
+  is not affected.
 - Left to the chip: metal density fill and test patterns (the chains are
-  checked by shift simulation only). `HOLD` is outside the chains.
+  checked by shift simulation only).
 
 Release 1.0 stays as released, with the open items that its release notes
 list.
@@ -265,11 +285,9 @@ reduce the flow's report image to the layout picture, and
     make converge      # reference model convergence on a synthetic echo path
     make place         # IHP flow to placement; cts, route, finish and eco follow
     make early         # signoff --early on the placed database
-    make signoff       # base of release 1.2, the metal-only change, sign-off and own checks
-    make base          # layout of release 1.2 from commit 54236c7, checked by its checksum
-    make difference    # registers whose next state the RTL change alters
-    make metal         # the metal-only change on the base, flow variant metal
-    make views         # hand-off views from the metal variant, and their check
+    make eco           # IHP flow to the ECO stage's GDS, the judged layout
+    make signoff       # every level from a clean checkout to GDS, sign-off and own checks
+    make views         # hand-off views from the eco variant, and their check
 
 The test command of continuous integration is `make ci`.
 `designs/galah_ec_sky130.json` is generated from `designs/galah_ec.json` by
