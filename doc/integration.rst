@@ -543,8 +543,9 @@ PARTIAL`` on its row, as in release 1.0.
      - State
    * - Mutants check
      - Open. With the testbench of release 1.3, on its RTL (run r20), the
-       check catches 25 of 30 mutants against at least 26, and 18 of 20
-       control mutants against at least 14. Its own proofs of draws 1, 2, 25 and 26 end on their CPU
+       check catches 25 of 30 mutants against at least 26, and 19 of 20
+       control mutants against at least 14 (with the bench part
+       ``ckpt_flag``). Its own proofs of draws 1, 2, 25 and 26 end on their CPU
        limit, and that of draw 15 finds the reference SRAM's read enable
        differing at the macro's pin.
    * - Surviving mutants
@@ -553,8 +554,7 @@ PARTIAL`` on its row, as in release 1.0.
        15, 25 and 26 are argued equivalent at the block's ports, and the
        parts written for them drove each case without a difference, but no
        proof has decided them. Of the control survivors, draw 105 is proved
-       equivalent, and draw 110 fails the bench part ``ckpt_flag`` when made
-       by hand, which the check has not yet confirmed.
+       equivalent. Draw 110 is caught by the bench part ``ckpt_flag``.
    * - sky130 final gate simulation
      - The check asks for a routed database to write a final netlist, and
        the sky130 build is synthesized only. The synthesized sky130 netlist

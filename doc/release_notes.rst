@@ -74,7 +74,8 @@ alike (41,163 synthesized cells in a trial, against 41,839), and commit
 The second layout with both, run r22, had not ended when these notes were
 written, and no release run has been made. The control mutant 110 that the
 new rule brought into the draw survived run r20, and the part ``ckpt_flag``
-was written for it afterwards.
+written for it afterwards catches it (25 of 30 and 19 of 20 in continuous
+integration on commit 35b7779).
 
 Release 1.2.1
 =============

@@ -1604,8 +1604,9 @@ and control mutant 105, and adds control mutant 110 (``ec_guard.sv`` line
 588, the test of ``V = 3`` in the branch of a checkpoint pass that is not
 clean, stuck at 1), which set ``V = 2`` after any such pass. The check then
 caught 25 of 30 and 18 of 20. The part ``ckpt_flag`` makes checkpoint passes
-unclean at ``V = 0`` and ``V = 1`` and fails on that mutation made by hand.
-The check has not been run again with it.
+unclean at ``V = 0`` and ``V = 1`` and fails on that mutation made by hand,
+and with it the check catches 25 of 30 and 19 of 20 (continuous integration
+on commit 35b7779).
 
 Control mutant 111 (``sum_unit.in_valid`` never reset) is caught by the
 test-mode trial of ``reset_traffic``. With ``test_mode`` low it is not

@@ -69,7 +69,7 @@ of releases 1.1.1 and 1.2 are in `doc/release_notes.rst`.
 | sky130 netlist under the same testbench | pass | 12 of 12 runs from every start | 12 of 12 runs from every start (r19) | 12 of 12 runs from every start (sky130 synthesis of 0f5758c, bench of 826d31a) | sky130 level, gatesim |
 | sky130 and IHP netlists equal outside the wrappers | proved | proved, 8,390 registers | proved, 8,395 registers (r19) | proved, 8,411 registers (also with the naming step of 0f5758c) | `scripts/kit_equivalence.sh` |
 | Coverage | 90% of lines and branches | 99.6%, 98.2% | 99.8%, 98.9% | 99.8%, 98.9% | sign-off coverage |
-| Mutants | 85% of 30, 70% of 20 control | 27 of 30, 19 of 20 | 25 of 30 (open), 19 of 20 | 25 of 30 (open), 18 of 20 | sign-off mutants |
+| Mutants | 85% of 30, 70% of 20 control | 27 of 30, 19 of 20 | 25 of 30 (open), 19 of 20 | 25 of 30 (open), 19 of 20 (with `ckpt_flag`; 18 of 20 in r20) | sign-off mutants |
 | DRC and LVS with the kit's decks | clean | 0 violations; LVS match | 0 violations; LVS match | 0 violations; LVS match | sign-off drc, lvs |
 | Sign-off | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF OPEN (mutants) | SIGNOFF OPEN (mutants), placed cells missed | `make signoff` |
 
@@ -226,14 +226,15 @@ Open:
   `signoff/pending`). The synthesis of the present RTL maps units whose RTL
   did not change into more cells than release 1.2's did (820 more logic
   cells after placement). This is the first attempt at this RTL.
-- The sign-off mutants check: 25 of 30 (at least 26) and 18 of 20 control
-  on the RTL of release 1.3. The five survivors are those of release 1.2.1,
+- The sign-off mutants check: 25 of 30 (at least 26) and 19 of 20 control
+  on the RTL of release 1.3 with the bench of commit 826d31a (continuous
+  integration on 35b7779). The five survivors are those of release 1.2.1,
   expected to change no output of the block; `scripts/mutant_equivalence.sh`
   proves draws 1 and 2 equivalent on their units, and draws 15, 25 and 26
-  are argued equivalent at the ports (specification, section 10.3). Control
-  survivors are draw 105 and draw 110 (the rule of a checkpoint pass that is
-  not clean). The bench part `ckpt_flag` (commit 826d31a) fails on draw 110
-  made by hand; the check has not been run again with it. `scripts/mutant_equivalence.sh` fails while its
+  are argued equivalent at the ports (specification, section 10.3). The
+  control survivor is draw 105, proved equivalent. Draw 110 (the rule of a
+  checkpoint pass that is not clean) survived run r20 and is caught by the
+  bench part `ckpt_flag`. `scripts/mutant_equivalence.sh` fails while its
   undecided cases stand.
 - The sky130 level's gate simulation of a final netlist is listed in
   `signoff/pending` with a reason that starts with 'tool:': the sky130 build
