@@ -33,7 +33,9 @@ synthesized cells instead of 41,839 in a synthesis-only trial, and the
 second layout with it (run r22, commit 9f799a2, which also caps the spare grid at
 the bound of 350 cells) was started in a clean clone; its figures are not in
 this README. Release 1.3 is not declared, and
-no release run has been made of it. The placed-cell miss and the mutants
+no release run has been made of it. Continuous integration (`.ci/run` in a
+clean clone with an empty HOME) passed on 35b7779 in 1,904 s, with the
+layout run r22 beside it. The placed-cell miss and the mutants
 check stand in `signoff/pending`.
 
 ## Targets
