@@ -273,6 +273,16 @@ marks a figure that the run did not reach.
      - 0
      - 50,449
      - 1,026,790
+   * - r22
+     - 39a4467
+     - GDS and ECO of 9f799a2 (ECO stage's figures)
+     - +0.131
+     - 0
+     - +0.054
+     - 0
+     - ---
+     - 49,798
+     - ---
 
 Rows r11a to r11d are trials of uncommitted working trees on the way to
 release 1.1. Their cells are placed cells unless marked. Row r16a gives the
@@ -326,6 +336,9 @@ The records below describe the runs that decided something.
 * ``r20_record_run.rst``: release 1.3 laid out again from its RTL, why a
   metal-only change did not serve, its record run, the control mutant that
   the new rule exposed, and the placed-cell miss.
+* ``r22_layout.rst``: the second layout of the release 1.3 RTL, with private
+  names numbered per module and the spare grid held to its bound, within
+  the placed-cell target; not yet signed off.
 * ``kit_equivalence_limit.rst``: the kit equivalence script fails when its
   proof time limit runs out, shown on a planted fault, and the proof of
   release 1.1 by signal correspondence with its planted fault.

@@ -31,8 +31,10 @@ synthesis mapped identical lanes to different cell counts. Commit 0f5758c
 numbers the private names per module before synthesis, which gave 41,163
 synthesized cells instead of 41,839 in a synthesis-only trial, and the
 second layout with it (run r22, commit 9f799a2, which also caps the spare grid at
-the bound of 350 cells) was started in a clean clone; its figures are not in
-this README. Release 1.3 is not declared, and
+the bound of 350 cells) was built in a clean clone: it places 49,798 cells, and the targets script
+passes all six items on it, with setup +0.131 ns and hold +0.054 ns by the
+ECO stage's own extraction (runs/r22_layout.rst). The sign-off command has
+not been run on it. Release 1.3 is not declared, and
 no release run has been made of it. Continuous integration (`.ci/run` in a
 clean clone with an empty HOME) passed on 35b7779 in 1,904 s, with the
 layout run r22 beside it. The placed-cell miss and the mutants
