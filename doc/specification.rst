@@ -832,11 +832,11 @@ higher layer. The fix is judged by ``frozen`` against this release's final
 database, keeping ``base_layers``, ``clock_tree``, ``ports``, ``pins``,
 ``pin_order`` and ``outline``.
 
-The clusters of run r20 stand as below, at the centre of each cluster's
+The clusters of run r22 stand as below, at the centre of each cluster's
 cells. Cluster ``grid_C_R`` belongs to column *C* and row *R* of the grid,
 counted from the south-west square.
 
-.. list-table:: Spare clusters of release 1.3 (run r20)
+.. list-table:: Spare clusters of release 1.3 (run r22)
    :header-rows: 1
    :widths: 24 16 16 16 14 14
 
@@ -972,6 +972,12 @@ counted from the south-west square.
      - 2,575.0
      - 1,105.7
      - 10
+   * - ``grid_9_3``
+     - base
+     - grid
+     - 2,875.0
+     - 1,105.7
+     - 10
    * - ``grid_2_4``
      - base
      - grid
@@ -1011,47 +1017,47 @@ counted from the south-west square.
    * - ``regs_select``
      - select
      - ``ec_regs``
-     - 1,735.0
-     - 1,154.8
+     - 1,866.0
+     - 1,200.2
      - 12
    * - ``regs_revision``
      - revision
      - ``ec_regs``
-     - 1,695.4
-     - 1,154.8
+     - 1,905.6
+     - 1,200.2
      - 11
    * - ``ahb``
      - fabric
      - ``ec_ahb``
-     - 1,595.0
-     - 1,272.0
+     - 1,610.4
+     - 1,279.5
      - 11
    * - ``guard``
      - base
      - ``ec_guard``
-     - 2,127.6
-     - 909.1
+     - 2,178.0
+     - 924.2
      - 10
    * - ``sched``
      - base
      - ``ec_sched``
-     - 1,453.2
-     - 1,071.6
+     - 1,418.2
+     - 1,090.5
      - 10
    * - ``stats``
      - base
      - ``ec_stats``
-     - 2,010.5
-     - 1,158.6
+     - 2,040.2
+     - 1,139.7
      - 10
 
 Each grid and unit base cluster holds 8 spares and 2 ties, the fabric
 cluster 9 and 2, the select cluster 9 and 3 and the revision cluster 8 and 3.
-In all, the 33 clusters of run r20 hold 266 spares and 68 ties (334 cells):
-34 NAND2, 36 NOR2, 31 inverters, 31 buffers, 31 delay cells, 39
-multiplexers, 16 AOI21, 15 OAI21 and 33 flip-flops, with 35 low and 33 high
-ties. The grid depends on global placement, and release 1.2 (run r16) had
-one grid cluster more, ``grid_9_3``.
+In all, the 34 clusters of run r22 hold 274 spares and 70 ties (344 cells):
+35 NAND2, 37 NOR2, 32 inverters, 32 buffers, 32 delay cells, 40
+multiplexers, 16 AOI21, 16 OAI21 and 34 flip-flops, with 36 low and 34 high
+ties. The grid depends on global placement. In run r22, 29 squares reached
+300 cells and the 28 kept are those of release 1.2 (run r16).
 
 Pins
 ----

@@ -275,14 +275,14 @@ marks a figure that the run did not reach.
      - 1,026,790
    * - r22
      - 39a4467
-     - GDS and ECO of 9f799a2 (ECO stage's figures)
+     - GDS and ECO of 9f799a2, record run on 60fda1e
      - +0.131
      - 0
      - +0.054
      - 0
-     - ---
+     - 0
      - 49,798
-     - ---
+     - 1,019,963
 
 Rows r11a to r11d are trials of uncommitted working trees on the way to
 release 1.1. Their cells are placed cells unless marked. Row r16a gives the
@@ -338,7 +338,7 @@ The records below describe the runs that decided something.
   the new rule exposed, and the placed-cell miss.
 * ``r22_layout.rst``: the second layout of the release 1.3 RTL, with private
   names numbered per module and the spare grid held to its bound, within
-  the placed-cell target; not yet signed off.
+  the placed-cell target, and its record run, views and own scripts.
 * ``kit_equivalence_limit.rst``: the kit equivalence script fails when its
   proof time limit runs out, shown on a planted fault, and the proof of
   release 1.1 by signal correspondence with its planted fault.

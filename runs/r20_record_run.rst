@@ -65,9 +65,11 @@ simulation passed 24 of 24, so the new part ``hold_ckpt`` passes on the
 final netlist. The draw of the mutants check follows the RTL's lines: its
 five survivors are those of release 1.2.1, and the control draw now holds
 draw 110, the rule of a checkpoint pass that is not clean, which the bench
-did not catch. Commit 826d31a adds the bench part ``ckpt_flag`` for it, and
-the mutants check of continuous integration on commit 35b7779 then caught it
-(25 of 30, 19 of 20, control survivor 105 alone).
+did not catch. Commit 826d31a adds the bench part ``ckpt_flag`` for it. The
+mutants check of continuous integration on commit 35b7779 still gave 25 of
+30 and 18 of 20 with draw 110 alive, as the record run of r22 did later
+(``runs/r22_layout.rst``). An earlier version of this record said that the
+check caught it, which misread that log.
 
 The own scripts on the same database: the kit equivalence passed (8,411
 registers), scan shift passed with chains of 1,185 and 1,186 flip-flops and

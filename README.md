@@ -10,9 +10,9 @@ flat in IHP SG13G2 at 100 MHz with ten SRAM macros (eight 1024x32 two-port
 coefficient banks, a 256x64 reference history and a 512x32 statistics
 memory), and the same RTL is synthesized for sky130.
 
-![Layout of run r20, the first layout of the release 1.3 RTL](runs/galah_ec_layout.png)
+![Layout of run r22, the second layout of the release 1.3 RTL](runs/galah_ec_layout.png)
 
-![Spare clusters of run r20 over the placed cells and the macros: grid clusters red, unit clusters blue; none is used](runs/galah_ec_spares.png)
+![Spare clusters of run r22 over the placed cells and the macros: grid clusters red, unit clusters blue; none is used](runs/galah_ec_spares.png)
 
 **Status.** Release 1.0 (commit 69525c6, run r10) is signed off: SIGNOFF
 PASS on `galah_ec`. Release 1.2.1 (declared on 99fc936) is the last declared
@@ -21,67 +21,62 @@ hold: a checkpoint pass in flight at a write of `CKPT_INTERVAL` now advances
 the live slot but adds no checkpoint, so after `HOLD` and that write every
 counted checkpoint holds the held set, whatever the gap between the two
 writes (interface, section 10). The block is laid out again from its RTL,
-because the change reaches the checkpoint count of all sixteen lines. The
-first layout (run r20, commit 39a4467) gave SIGNOFF OPEN with only the
-mutants check open: `equiv` proved all 8,408 registers equal to its
-synthesis, `rtl` passed, and timing met at every corner in both modes with
-setup +0.106 ns and hold +0.050 ns. It misses one target of the
-specification: it places 50,449 cells against at most 50,000, because the
-synthesis mapped identical lanes to different cell counts. Commit 0f5758c
-numbers the private names per module before synthesis, which gave 41,163
-synthesized cells instead of 41,839 in a synthesis-only trial, and the
-second layout with it (run r22, commit 9f799a2, which also caps the spare grid at
-the bound of 350 cells) was built in a clean clone: it places 49,798 cells, and the targets script
-passes all six items on it, with setup +0.131 ns and hold +0.054 ns by the
-ECO stage's own extraction (runs/r22_layout.rst). The sign-off command has
-not been run on it. Release 1.3 is not declared, and
-no release run has been made of it. Continuous integration (`.ci/run` in a
-clean clone with an empty HOME) passed on 35b7779 in 1,904 s, with the
-layout run r22 beside it. The placed-cell miss and the mutants
-check stand in `signoff/pending`.
+because the change reaches the checkpoint count of all sixteen lines.
+Layout r22 (`make eco` in a clean clone of 9f799a2) places 49,798 cells and
+meets every target of the specification. Its record run (sign-off with
+`--record` on a clone of 60fda1e, `runs/r22_layout.rst`) gave SIGNOFF OPEN
+with only the mutants check open: `equiv` proved all 8,408 registers equal
+to its synthesis, `rtl` passed, and timing met at every corner in both modes
+with setup +0.131 ns and hold +0.054 ns. The own scripts and `make views`
+passed on it. The mutants check catches 25 of 30 (at least 26) and 18 of 20
+control, with control mutant 110 alive. Release 1.3 is not declared, and
+its release run has not ended. Continuous integration (`.ci/run` in a
+clean clone with an empty HOME) passed on 35b7779 in 1,904 s. The mutants
+check and the sky130 final gate simulation ('tool:') stand in
+`signoff/pending`.
 
 ## Targets
 
 The table holds each target of the specification with the figures of
-releases 1.0 and 1.2.1 and of the first layout of the release 1.3 RTL.
+releases 1.0 and 1.2.1 and of the second layout of the release 1.3 RTL.
 Release 1.0 figures come from run r10 (`make signoff` of commit 783ada8),
 release 1.2.1 figures from its record run r18 and the last column from run
-r20 (layout of commit 39a4467, sign-off with `--record` of commit 20c12f5),
+r22 (layout of commit 9f799a2, sign-off with `--record` of commit 60fda1e),
 unless another source is named. The figures
 of releases 1.1.1 and 1.2 are in `doc/release_notes.rst`.
 
-| Target | Specification | Release 1.0 (r10) | Release 1.2.1 (r18) | Release 1.3 RTL, run r20 | Source |
+| Target | Specification | Release 1.0 (r10) | Release 1.2.1 (r18) | Release 1.3 RTL, run r22 | Source |
 |---|---|---|---|---|---|
-| Placed cells | 1.1: at most 50,000 | 63,368 | 49,520 | **50,449 (missed)** | `scripts/targets.tcl` |
-| Spare cells and their ties | 1.2: at most about 350 | --- | 274 spares and 70 ties, 25 spares used | 266 spares and 68 ties in 33 clusters, none used | `scripts/targets.tcl` |
-| Power at the workload | 1.1: at most 110 mW | 118.9 mW | 77.7 mW | 78.1 mW | sign-off power |
-| Power by group: macros, flip-flops, clock tree, logic | (reported) | 65.3, 26.4, 16.4, 10.7 mW | 44.1, 14.3, 13.3, 6.0 mW | 44.1, 14.4, 13.7, 5.9 mW | sign-off power |
-| Cells, synthesized | reported by unit (specification, section 11) | 55,289 | 41,591 (layout of 40,901) | 41,829 | sign-off size |
-| Core clock, slow corner, 5% OCV, 0.3 ns uncertainty | 100 MHz | setup +0.110 ns (func) | setup +0.087 ns (func) | setup +0.106 ns (func) | sign-off slack |
-| Fabric clock and scan shift | 50 MHz, 25 MHz | met in both modes | met in both modes (shift +5.25 ns) | met in both modes (shift +4.91 ns) | sign-off slack |
-| Hold, slow, typical and fast, 50 ps uncertainty | no violation | worst +0.094 ns | worst +0.050 ns | worst +0.050 ns | sign-off slack |
+| Placed cells | 1.1: at most 50,000 | 63,368 | 49,520 | 49,798 | `scripts/targets.tcl` |
+| Spare cells and their ties | 1.2: at most about 350 | --- | 274 spares and 70 ties, 25 spares used | 274 spares and 70 ties in 34 clusters, none used | `scripts/targets.tcl` |
+| Power at the workload | 1.1: at most 110 mW | 118.9 mW | 77.7 mW | 77.7 mW | sign-off power |
+| Power by group: macros, flip-flops, clock tree, logic | (reported) | 65.3, 26.4, 16.4, 10.7 mW | 44.1, 14.3, 13.3, 6.0 mW | 44.1, 14.4, 13.2, 6.0 mW | sign-off power |
+| Cells, synthesized | reported by unit (specification, section 11) | 55,289 | 41,591 (layout of 40,901) | 41,153 | sign-off size |
+| Core clock, slow corner, 5% OCV, 0.3 ns uncertainty | 100 MHz | setup +0.110 ns (func) | setup +0.087 ns (func) | setup +0.131 ns (func) | sign-off slack |
+| Fabric clock and scan shift | 50 MHz, 25 MHz | met in both modes | met in both modes (shift +5.25 ns) | met in both modes (shift +4.99 ns) | sign-off slack |
+| Hold, slow, typical and fast, 50 ps uncertainty | no violation | worst +0.094 ns | worst +0.050 ns | worst +0.054 ns | sign-off slack |
 | Port budgets against the mean clock arrival | as specified | met | met | met | sign-off sdc and slack |
-| Slew, capacitance and fanout | kit and macro limits | no miss | no miss (worst fanout 7) | no miss (worst fanout 7) | sign-off electrical |
+| Slew, capacitance and fanout | kit and macro limits | no miss | no miss (worst fanout 7) | no miss (worst fanout 5) | sign-off electrical |
 | Received sample to residual | at most 4 cycles | 4 cycles | 4 cycles | 4 cycles | bench `latency` |
 | Throughput | one sample per line every 256 cycles | 256 cycles | 256 cycles | 256 cycles | bench `workload` |
 | Burst flag to blocked coefficient writes | within 3 cycles | 2 cycles, by assertion | 2 cycles, by assertion | 2 cycles, by assertion | bench |
 | Pass-through register stages | exactly two | two on all 74 bits | two on all 74 bits | two on all 74 bits | `scripts/targets.tcl` |
-| Outline | 1.6:1, 52% starting utilization | 1.5985, 51.98% | 1.6006, 52.06% | 1.6006, 52.16% | `scripts/targets.tcl` |
+| Outline | 1.6:1, 52% starting utilization | 1.5985, 51.98% | 1.6006, 52.06% | 1.6006, 52.09% | `scripts/targets.tcl` |
 | Die area | 1.1: 5.79 to 5.86 mm2 | 6.025 mm2 | 5.823 mm2 | 5.823 mm2 | sign-off goals |
-| Static IR drop per rail at the strap crossings | 3% (block's share 1%) | VDD 0.047%, VSS 0.040% | VDD 0.037%, VSS 0.039% | VDD 0.028%, VSS 0.033% | sign-off ir |
+| Static IR drop per rail at the strap crossings | 3% (block's share 1%) | VDD 0.047%, VSS 0.040% | VDD 0.037%, VSS 0.039% | VDD 0.036%, VSS 0.035% | sign-off ir |
 | Equal to the RTL | proved | proved | proved (`equiv` 8,392 registers, `rtl`) | proved (`equiv` 8,408 registers, `rtl`) | sign-off equiv, rtl |
 | sky130 netlist under the same testbench | pass | 12 of 12 runs from every start | 12 of 12 runs from every start (r19) | 12 of 12 runs from every start (sky130 synthesis of 0f5758c, bench of 826d31a) | sky130 level, gatesim |
-| sky130 and IHP netlists equal outside the wrappers | proved | proved, 8,390 registers | proved, 8,395 registers (r19) | proved, 8,411 registers (also with the naming step of 0f5758c) | `scripts/kit_equivalence.sh` |
+| sky130 and IHP netlists equal outside the wrappers | proved | proved, 8,390 registers | proved, 8,395 registers (r19) | proved, 8,411 registers | `scripts/kit_equivalence.sh` |
 | Coverage | 90% of lines and branches | 99.6%, 98.2% | 99.8%, 98.9% | 99.8%, 98.9% | sign-off coverage |
-| Mutants | 85% of 30, 70% of 20 control | 27 of 30, 19 of 20 | 25 of 30 (open), 19 of 20 | 25 of 30 (open), 19 of 20 (with `ckpt_flag`; 18 of 20 in r20) | sign-off mutants |
+| Mutants | 85% of 30, 70% of 20 control | 27 of 30, 19 of 20 | 25 of 30 (open), 19 of 20 | 25 of 30 (open), 18 of 20 | sign-off mutants |
 | DRC and LVS with the kit's decks | clean | 0 violations; LVS match | 0 violations; LVS match | 0 violations; LVS match | sign-off drc, lvs |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF OPEN (mutants) | SIGNOFF OPEN (mutants), placed cells missed | `make signoff` |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF OPEN (mutants) | SIGNOFF OPEN (mutants) | `make signoff` |
 
 Run records are in `runs/` (`runs/r10_final_signoff.rst`,
-`runs/r17_release_run.rst`, `runs/r19_release_run.rst` and
-`runs/r20_record_run.rst`, among others), and the run table is
-`runs/README.rst`. The figures that the sign-off command records are in
-`runs/signoff.csv`, written by run r20.
+`runs/r17_release_run.rst`, `runs/r19_release_run.rst`,
+`runs/r20_record_run.rst` and `runs/r22_layout.rst`, among others), and the
+run table is `runs/README.rst`. The figures that the sign-off command
+records are in `runs/signoff.csv`, written by the record run of r22.
 
 ## Release 1.3 (not declared)
 
@@ -111,7 +106,8 @@ of 50,000. Its synthesis mapped the eight lanes, identical apart from the
 names that the front end numbers across the whole design, to 2,006 to 2,132
 cells each. `flow/synth_canonicalize.tcl` now numbers those names per
 module before mapping (commit 0f5758c), which makes identical units map
-alike; the second layout, run r22, is built with it.
+alike. The second layout, run r22, is built with it and places 49,798
+cells (41,153 synthesized).
 
 ## Release 1.2.1
 
@@ -214,32 +210,28 @@ runs. The release notes list what the release contains and what it does not.
 
 ## What is closed and what is open
 
-Closed in the first layout of release 1.3 (run r20): timing in both modes at
-three corners, the electrical limits, DRC and LVS, power and IR drop, the
-outline and die area goal, the spare cells, a clock tree legal as built, the
-layout proved equal to its RTL, the sky130 build and its equivalence to the
-IHP netlist, the scan shift and four-state checks, the adaptation hold with
-the new rule for a checkpoint pass in flight at a `CKPT_INTERVAL` write, its
-bench part `hold_ckpt` (failing on release 1.2.1's RTL), and the document
-corrections of this release (release notes).
+Closed in the second layout of release 1.3 (run r22): timing in both modes
+at three corners, the electrical limits, DRC and LVS, power and IR drop, the
+outline, die area and placed-cell targets, the spare cells, a clock tree
+legal as built, the layout proved equal to its RTL, the sky130 build and its
+equivalence to the IHP netlist, the scan shift and four-state checks, the
+hand-off views, the adaptation hold with the new rule for a checkpoint pass
+in flight at a `CKPT_INTERVAL` write, its bench part `hold_ckpt` (failing on
+release 1.2.1's RTL), and the document corrections of this release (release
+notes).
 
 Open:
 
-- Placed cells: 50,449 against at most 50,000 in the layout of run r20
-  (`scripts/targets.tcl` fails on this item, row `targets-placed-cells` in
-  `signoff/pending`). The synthesis of the present RTL maps units whose RTL
-  did not change into more cells than release 1.2's did (820 more logic
-  cells after placement). This is the first attempt at this RTL.
-- The sign-off mutants check: 25 of 30 (at least 26) and 19 of 20 control
-  on the RTL of release 1.3 with the bench of commit 826d31a (continuous
-  integration on 35b7779). The five survivors are those of release 1.2.1,
+- The sign-off mutants check: 25 of 30 (at least 26) and 18 of 20 control
+  on the RTL of release 1.3 (record run of r22). The five survivors are those of release 1.2.1,
   expected to change no output of the block; `scripts/mutant_equivalence.sh`
   proves draws 1 and 2 equivalent on their units, and draws 15, 25 and 26
   are argued equivalent at the ports (specification, section 10.3). The
-  control survivor is draw 105, proved equivalent. Draw 110 (the rule of a
-  checkpoint pass that is not clean) survived run r20 and is caught by the
-  bench part `ckpt_flag`. `scripts/mutant_equivalence.sh` fails while its
-  undecided cases stand.
+  control survivors are draw 105, proved equivalent, and draw 110 (the
+  test of *V* = 3 in the rule of a checkpoint pass that is not clean, stuck
+  at 1). The bench part `ckpt_flag` does not catch draw 110, because no
+  bench run takes that branch at *V* = 3. `scripts/mutant_equivalence.sh`
+  fails while its undecided cases stand.
 - The sky130 level's gate simulation of a final netlist is listed in
   `signoff/pending` with a reason that starts with 'tool:': the sky130 build
   is synthesized only, and the check asks for a routed database. The
@@ -251,7 +243,7 @@ Open:
   spare register without reset stay untried (rows R5-12, R5-13).
 - Rows R3-9 and R4-1 to R4-8 of the design review belong to the second part
   of the recovery plan, which is not taken.
-- Placed cells stay 1.63 times the requirements' estimate of about 31,000.
+- Placed cells stay 1.61 times the requirements' estimate of about 31,000.
 - A build folder kept across a change of `flow/config.mk` keeps its old
   synthesis, because the flow does not track its configuration; the stage's
   results must then be removed by hand. `make signoff` from a clean checkout
