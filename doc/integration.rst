@@ -11,25 +11,22 @@ Block
 has one core clock, one fabric clock and one supply. Its ports, registers and
 port rules are specified in the interface document, and its floorplan and
 timing budgets in the specification, sections 8 and 9. The clock latency,
-port timing and drop of release 1.2 below come from its release run r17,
-and the other measured figures are those of release 1.1 from run r13, a
-build of commit 541de67 from synthesis through the ECO stage to GDS with its
-sign-off, unless a table names another run. Release 1.2 has the outline,
-pins, grid and floorplan of release 1.1, with spare cells added (section on
-open items).
+port timing, drop, scan chains and views below are those of release 1.3
+from its layout, run r22 (``make eco`` of commit 9f799a2, judged by
+sign-off with ``--record`` on commit 60fda1e). The other measured figures are
+those of release 1.1 from run r13, a build of commit 541de67 from synthesis
+through the ECO stage to GDS with its sign-off, unless a table names
+another run. Releases 1.2 and 1.3 have the outline, pins, grid and
+floorplan of release 1.1, with spare cells added (section on open items).
 
-Release 1.3 is laid out again from its RTL (run r20) with the outline,
+Release 1.3 is laid out again from its RTL (run r22) with the outline,
 pins, grid, floorplan and constraints of release 1.2. It keeps ``HOLD``, bit
 16 of ``FROZEN`` (interface, section 9.4), which release 1.2.1 added, and
 ``ID`` reads revision 1 (0x4543_0108) as in release 1.2.1. Software that
 wrote ``FROZEN`` with bit 16 set, as a register walk does, sets ``HOLD``.
 ``HOLD`` is an ordinary flip-flop in the scan chains. The one change at the
 ports since release 1.2.1 is that a checkpoint pass in flight at a write of
-``CKPT_INTERVAL`` adds no checkpoint (interface, section 10). The figures
-of the sections below stay those of release 1.2 unless a table names
-release 1.3. ``make views`` on the database of run r20, one session a
-corner, passed its check on all 13 items, both modes at every corner, with
-the Liberty arcs within 0.26 ps of sign-off's timing.
+``CKPT_INTERVAL`` adds no checkpoint (interface, section 10).
 
 The block is a rectangle with its origin at the south-west corner of the die.
 Its outline, read from the routed database, is given below. Release 1.0 was
@@ -137,8 +134,26 @@ uncertainty, as the Liberty views are written.
 
 The clock latency arcs, output transitions and pin capacitances of the
 Liberty views and the vias of the GDS are not compared. The views built from
-the database of release 1.1.1 (run r15) passed all thirteen items, with a
-largest difference of 0.25 ps between a Liberty arc and the database.
+the database of run r22, one session a corner, passed all thirteen items,
+both modes at every corner. The results are below.
+
+.. list-table:: Views of run r22 (release 1.3)
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Item
+     - Result
+   * - LEF
+     - 328 pins (east 112, north 88, south 20, west 106)
+   * - Netlist
+     - 49,808 instances without the physical-only cells, 654,531 with them
+   * - Liberty
+     - Largest difference from the database 0.22 ps at slow_1p08V_125C,
+       0.14 ps at typ_1p20V_25C and 0.10 ps at fast_1p32V_m40C, in both
+       modes
+   * - SPEF
+     - 49,826 nets, wire capacitance 614.5 pF at slow_1p08V_125C, 548.7 pF
+       at typ_1p20V_25C and 482.8 pF at fast_1p32V_m40C
 
 Pins
 ====
@@ -232,18 +247,18 @@ The limit is shared as follows.
      - 12 mV
 
 The chip takes the larger share because its straps carry the block's current
-across the full width. At the 77.8 mW of run r13 each of the 25 ``VDD``
+across the full width. At the 77.7 mW of run r22 each of the 25 ``VDD``
 straps over the block carries 2.6 mA, drawn evenly along 3,050.4 um. A 2.2 um
 strap of that length has 20.1 ohm, so fed from both ends it drops 6.5 mV
 (0.54%) over the block alone, before the ring and the pads.
 
 The block's drop was computed by sign-off's IR check at the workload's power
-(typ_1p20V_25C, 1.2 V), with the feed points below. Run r13 is the routed
-database of release 1.1 after the ECO stage, and runs r10 and r05 are
-databases of release 1.0 on its wider outline. The single-strap case of run
-r05 puts the ``VDD`` strap on the south edge and the ``VSS`` strap 1,513.6 um
-up, to bound any coarser strap plan. It was not repeated on the outline of
-release 1.1.
+(typ_1p20V_25C, 1.2 V), with the feed points below. Run r22 is the routed
+database of release 1.3 after the ECO stage, run r13 that of release 1.1,
+and runs r10 and r05 are databases of release 1.0 on its wider outline. The
+single-strap case of run r05 puts the ``VDD`` strap on the south edge and
+the ``VSS`` strap 1,513.6 um up, to bound any coarser strap plan. It was not
+repeated on the outline of release 1.1.
 
 .. list-table:: Static drop of the block by feed
    :header-rows: 1
@@ -255,10 +270,10 @@ release 1.1.
      - ``VDD``
      - ``VSS``
    * - Strap crossings, 1,000 points on each net, as sign-off is configured
-     - r17, release 1.2
+     - r22, release 1.3
      - 77.7 mW
-     - 0.446 mV (0.037%)
-     - 0.473 mV (0.039%)
+     - 0.432 mV (0.036%)
+     - 0.425 mV (0.035%)
    * - Strap crossings, 1,000 points on each net, as sign-off is configured
      - r13, release 1.1
      - 77.8 mW
@@ -365,7 +380,7 @@ Clock latency
 =============
 
 The clock latency of each clock from its port to the registers and macros,
-as the Liberty views of run r17 (release 1.2) give it, is listed below for
+as the Liberty views of run r22 (release 1.3) give it, is listed below for
 each corner.
 The chip's tree must allow for this latency.
 
@@ -378,20 +393,20 @@ The chip's tree must allow for this latency.
      - typ_1p20V_25C
      - fast_1p32V_m40C
    * - ``clk``
-     - 0.900 to 1.794
-     - 0.594 to 1.179
-     - 0.420 to 0.816
+     - 1.054 to 1.913
+     - 0.698 to 1.257
+     - 0.496 to 0.870
    * - ``ahb_hclk``
-     - 0.434 to 0.453
-     - 0.288 to 0.307
-     - 0.203 to 0.218
+     - 0.421 to 0.444
+     - 0.280 to 0.301
+     - 0.199 to 0.215
 
 The port budgets count from the mean clock arrival at the registers, which
 sign-off measures as below. Sign-off measures the arrival with the specified
 driving cell at the port and with its derates, which the Liberty views leave
 out, so the mean can exceed the Liberty range.
 
-.. list-table:: Mean clock arrival at the registers, run r17 (ns)
+.. list-table:: Mean clock arrival at the registers, run r22 (ns)
    :header-rows: 1
    :widths: 16 28 28 28
 
@@ -400,18 +415,18 @@ out, so the mean can exceed the Liberty range.
      - typ_1p20V_25C
      - fast_1p32V_m40C
    * - ``clk``
-     - 1.822
-     - 1.157
-     - 0.783
+     - 2.007
+     - 1.274
+     - 0.865
    * - ``ahb_hclk``
-     - 0.720
-     - 0.446
-     - 0.290
+     - 0.662
+     - 0.413
+     - 0.271
 
 Port timing
 ===========
 
-The port arcs of the Liberty views of run r17 are listed below for each group
+The port arcs of the Liberty views of run r22 are listed below for each group
 of ports, with output arcs read at the specified load of 20 fF. They count
 from the clock port, so they contain the clock latency above. The budget is
 the time that the specification, section 9.2, gives the block from the mean
@@ -431,64 +446,64 @@ to it at every corner.
    * - ``rx_*``
      - input setup, hold
      - 3.5
-     - 0.449, 1.019
-     - 0.187, 0.664
-     - 0.031, 0.477
+     - 0.684, 1.106
+     - 0.299, 0.738
+     - 0.093, 0.535
    * - ``rx_ready``
      - clock to output
      - 3.5
-     - 3.110 to 3.262
-     - 1.918 to 2.025
-     - 1.285 to 1.335
+     - 3.149 to 3.278
+     - 1.951 to 2.039
+     - 1.310 to 1.351
    * - ``ref_*``
      - input setup, hold
      - 4.5
-     - -0.327, 0.742
-     - -0.292, 0.523
-     - -0.281, 0.402
+     - 0.288, 0.972
+     - 0.040, 0.643
+     - -0.107, 0.473
    * - ``burst_*``
      - input setup, hold
      - 5.5
-     - 0.062, 0.660
-     - -0.075, 0.502
-     - -0.152, 0.401
+     - -0.314, 0.898
+     - -0.284, 0.631
+     - -0.282, 0.480
    * - ``pt_in*``
      - input setup, hold
      - 5.0
-     - -0.041, 1.133
-     - -0.087, 0.737
-     - -0.111, 0.529
+     - -0.154, 1.332
+     - -0.183, 0.862
+     - -0.192, 0.616
    * - ``pt_out*``
      - clock to output
      - 5.0
-     - 2.292 to 3.649
-     - 1.477 to 2.231
-     - 1.011 to 1.432
+     - 2.201 to 3.938
+     - 1.430 to 2.440
+     - 0.991 to 1.606
    * - ``res_*``
      - clock to output
      - 4.0
-     - 2.143 to 3.067
-     - 1.362 to 1.911
-     - 0.933 to 1.253
+     - 2.286 to 2.810
+     - 1.466 to 1.765
+     - 1.011 to 1.176
    * - ``ahb_*``
      - input setup, hold
      - 9.0
-     - 2.412, -0.053
-     - 1.377, -0.012
-     - 0.865, 0.003
+     - 2.618, -0.067
+     - 1.456, -0.034
+     - 0.866, -0.010
    * - ``ahb_*``
      - clock to output
      - 9.0
-     - 0.979 to 1.156
-     - 0.632 to 0.735
-     - 0.434 to 0.494
+     - 0.960 to 1.254
+     - 0.620 to 0.785
+     - 0.427 to 0.520
 
 Scan
 ====
 
 The block has eight scan chains, stitched by placement, with their ports on
 the south edge. The chip connects them as below. The lengths are those of the
-final netlist of run r13, whose scan shift simulation passed on every chain.
+final netlist of run r22, whose scan shift simulation passed on every chain.
 
 .. list-table:: Scan chains
    :header-rows: 1
@@ -498,10 +513,14 @@ final netlist of run r13, whose scan shift simulation passed on every chain.
      - Clock
      - Ports
      - Flip-flops
-   * - 0 to 6
+   * - 0, 1, 3, 5
      - ``clk``
      - ``scan_in[k]`` to ``scan_out[k]``
-     - 1,183 each
+     - 1,185 each
+   * - 2, 4, 6
+     - ``clk``
+     - ``scan_in[k]`` to ``scan_out[k]``
+     - 1,186 each
    * - 7
      - ``ahb_hclk``
      - ``scan_in[7]`` to ``scan_out[7]``
@@ -527,13 +546,13 @@ period.
 Open items
 ==========
 
-The items below are open in release 1.3. The placed-cell target, the
-mutants check and the sky130 final gate simulation stand in the sign-off
-pending list, the last with a reason that starts with 'tool:'. The record
-run r20 ended ``SIGNOFF OPEN`` on the IHP level with the mutants check as
-its only open check, and the project's targets script fails on the placed
-cells, so release 1.3 is not signed off. The sky130 level ends ``SIGNOFF
-PARTIAL`` on its row, as in release 1.0.
+The items below are open in release 1.3, which is not declared, and whose
+release run has not ended. The mutants check and the sky130 final gate
+simulation stand in the sign-off pending list, the second with a reason that
+starts with 'tool:'. The record run of r22 ended ``SIGNOFF OPEN`` on the IHP
+level with the mutants check as its only open check, and the project's own
+scripts passed, so release 1.3 is not signed off. The sky130 level ends
+``SIGNOFF PARTIAL`` on its row, as in release 1.0.
 
 .. list-table:: Open items
    :header-rows: 1
@@ -542,19 +561,20 @@ PARTIAL`` on its row, as in release 1.0.
    * - Item
      - State
    * - Mutants check
-     - Open. With the testbench of release 1.3, on its RTL (run r20), the
-       check catches 25 of 30 mutants against at least 26, and 19 of 20
-       control mutants against at least 14 (with the bench part
-       ``ckpt_flag``). Its own proofs of draws 1, 2, 25 and 26 end on their CPU
-       limit, and that of draw 15 finds the reference SRAM's read enable
-       differing at the macro's pin.
+     - Open. With the testbench of release 1.3, on its RTL (run r22), the
+       check catches 25 of 30 mutants against at least 26, and 18 of 20
+       control mutants against at least 14. Its own proofs of draws 1, 2,
+       25 and 26 end on their CPU limit, and that of draw 15 finds the
+       reference SRAM's read enable differing at the macro's pin.
    * - Surviving mutants
      - Of the five survivors (specification, section 10.3), draws 1 and 2 are
        proved equivalent on their units by the project's proof script. Draws
        15, 25 and 26 are argued equivalent at the block's ports, and the
        parts written for them drove each case without a difference, but no
        proof has decided them. Of the control survivors, draw 105 is proved
-       equivalent. Draw 110 is caught by the bench part ``ckpt_flag``.
+       equivalent. Draw 110 (the test of *V* = 3 in the rule of a
+       checkpoint pass that is not clean, stuck at 1) survives the bench
+       part ``ckpt_flag``, and no bench run takes that branch at *V* = 3.
    * - sky130 final gate simulation
      - The check asks for a routed database to write a final netlist, and
        the sky130 build is synthesized only. The synthesized sky130 netlist
@@ -562,12 +582,8 @@ PARTIAL`` on its row, as in release 1.0.
    * - Metal density fill
      - The GDS holds filler cells but no metal fill. The chip must fill the
        block's area with its own rules.
-   * - Placed cells
-     - 50,449 against at most 50,000 (specification, section 13). The
-       synthesis of the present RTL maps unchanged units into more cells
-       than release 1.2's did.
    * - Spare cells
-     - 266 spares and 68 ties in 33 clusters (specification, section 8.5),
+     - 274 spares and 70 ties in 34 clusters (specification, section 8.5),
        all free. A later metal-only fix must keep the base layers of release
        1.3, and is judged by the sign-off ``frozen`` check against its final
        database.

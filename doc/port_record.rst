@@ -67,10 +67,9 @@ and the IHP figures from the synthesis step of the IHP flow
 (``flow/config.mk``), both on the same RTL. Release 1.1 is taken from the
 synthesis of run r13, which gives the same counts as that of run r11e, and
 release 1.0 from run r10. Release 1.3 is counted by
-``scripts/cell_classes.py`` on the synthesis of its RTL in run r20, which is
-also the netlist that its layout places. With private names numbered per
-module before synthesis (commit 0f5758c), the same RTL gives 41,153 cells on
-IHP (logic 30,273) and 46,706 on sky130 (logic 36,131). The cell counts are
+``scripts/cell_classes.py`` on the two synthesized netlists of run r22, in
+which private names are numbered per module before mapping. The IHP netlist
+is also the one that the layout of release 1.3 places. The cell counts are
 below.
 
 .. list-table:: Cells by class after synthesis
@@ -87,10 +86,10 @@ below.
    * - Logic
      - 43,490
      - 30,066
-     - 30,889
+     - 30,273
      - 41,953
      - 35,551
-     - 35,509
+     - 36,131
    * - Flip-flops
      - 8,390
      - 8,394
@@ -108,10 +107,10 @@ below.
    * - Buffers
      - 3,254
      - 2,118
-     - 2,206
+     - 2,146
      - 2,157
      - 1,483
-     - 1,462
+     - 1,473
    * - Clock gates
      - 128
      - 296
@@ -122,10 +121,10 @@ below.
    * - Total
      - 55,289
      - 40,901
-     - 41,829
+     - 41,153
      - 53,023
      - 46,119
-     - 46,073
+     - 46,706
 
 The areas of the same cells are given in the next table.
 
@@ -210,10 +209,11 @@ The placed IHP counts of the judged databases (after the ECO stage), read by
 ``scripts/targets.tcl``, are below. Run r10 is ``make signoff`` of release 1.0
 from a clean checkout, and run r13 is the build of release 1.1 (commit
 541de67) from synthesis through the ECO stage. Run r16 is the layout of
-release 1.2 with its spares, which the release run r17 rebuilt. Against run r05, the flow's own
-hold repair at the macro inputs and the ECO stage's hold repair together added
-428 hold cells to release 1.0, and the repair buffers grew by 304. The clock
-tree buffers of run r13 include the 8 branch buffers with which the ECO stage
+release 1.2 with its spares, which the release run r17 rebuilt, and run r22
+is the layout of release 1.3. Against run r05, the flow's own hold repair at
+the macro inputs and the ECO stage's hold repair together added 428 hold
+cells to release 1.0, and the repair buffers grew by 304. The clock tree
+buffers of run r13 include the 8 branch buffers with which the ECO stage
 splits the three clock-tree roots that had more than 8 loads. In run r16
 the clock stage makes the same split, and the ECO stage's lower hold margin
 adds 386 fewer hold cells.
@@ -227,13 +227,13 @@ adds 386 fewer hold cells.
      - r10
      - r13
      - r16
-     - r20
+     - r22
    * - Logic
      - 43,487
      - 43,487
      - 30,062
      - 30,062
-     - 30,882
+     - 30,268
    * - Flip-flops (scan)
      - 8,387
      - 8,387
@@ -257,43 +257,43 @@ adds 386 fewer hold cells.
      - 8,967
      - 8,820
      - 8,866
-     - 9,050
+     - 8,875
    * - Clock tree buffers
      - 978
      - 984
      - 593
      - 577
-     - 605
+     - 578
    * - Hold cells
      - 609
      - 1,037
      - 1,055
      - 669
-     - 551
+     - 695
    * - Antenna diodes
      - 252
      - 274
      - 243
      - 213
-     - 221
+     - 232
    * - Placed, spares, macros and fill aside
      - 62,608
      - 63,368
      - 49,562
      - 49,176
-     - 50,115
+     - 49,454
    * - Spares and spare ties
      - ---
      - ---
      - ---
      - 344
-     - 334
+     - 344
    * - Total placed, spares included
      - 62,608
      - 63,368
      - 49,562
      - 49,520
-     - 50,449
+     - 49,798
 
 Release 1.1 places 13,806 fewer cells than release 1.0, and its 49,562 cells
 are within the limit of 50,000 in the specification, section 11.5. Logic
@@ -301,10 +301,10 @@ accounts for 13,425 of the difference and the clock tree for 391, while the
 hold cells and the repair buffers stay close to those of release 1.0.
 Release 1.2 holds 344 spares and ties and still places 42 fewer cells than
 release 1.1, because its ECO stage added 386 fewer hold cells. Release 1.3
-(run r20) places 929 cells more than release 1.2 and misses the limit by
-449: its synthesis maps units whose RTL did not change into 820 more logic
-cells, and the repair adds 184 more buffers, while the hold cells fall by
-118.
+(run r22) places 278 cells more than release 1.2 and stays 202 under the
+limit. Its logic grows by 206 cells, its flip-flops by 17 (``HOLD`` and the
+sixteen flags of ``ec_guard``) and its hold cells by 26, while the repair
+buffers grow by 9.
 
 Macro map
 =========
@@ -490,6 +490,9 @@ netlists of release 1.1.
    * - Input
      - Result
      - Run time
+   * - Release 1.3 (run r22), IHP flow netlist against the sky130 netlist
+     - PASS, 8,411 registers matched, miter of 16,816 latches proved
+     - 5 min
    * - Release 1.2.1 (run r19), IHP flow netlist of the changed RTL against
        the sky130 netlist
      - PASS, 8,395 registers matched, miter of 16,784 latches proved
@@ -541,7 +544,7 @@ only later could still end at the limit, which fails the check as well.
 The sky130 synthesized netlist is also simulated with the testbench from
 three random start states and from all ones, in the gate simulation of the
 sky130 level's sign-off. All twelve runs passed from every start in runs r10
-and r13.
+and r13, and on the sky130 synthesis of run r22.
 
 Limits of the proof
 -------------------

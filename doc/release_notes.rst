@@ -7,8 +7,9 @@ Galah-EC release notes
 Release 1.3
 ===========
 
-Release 1.3 is not yet declared. It mends the adaptation hold of release 1.2.1. A checkpoint pass in
-flight at a write of ``CKPT_INTERVAL`` now advances the live slot but adds no
+Release 1.3 is not yet declared, and its release run has not ended. It
+mends the adaptation hold of release 1.2.1. A checkpoint pass in flight at a
+write of ``CKPT_INTERVAL`` now advances the live slot but adds no
 checkpoint, so after ``HOLD`` and a write of ``CKPT_INTERVAL`` every counted
 checkpoint holds the held set, whatever the gap between the two writes. The
 block is laid out again from its RTL, because the change reaches the
@@ -42,10 +43,17 @@ The changes of release 1.3 and their reasons are listed below.
        ``scripts/synth_difference.py``, ``flow/metal_eco.tcl``) stay in the
        tree and run at commit 99fc936
      - The layout no longer rests on release 1.2's base layers
-   * - The testbench's ``errors`` run gains the part ``hold_ckpt``, and the
-       bench's fabric clock can shorten one phase
+   * - The testbench's ``errors`` run gains the parts ``hold_ckpt`` and
+       ``ckpt_flag``, and the bench's fabric clock can shorten one phase
      - The new outcome needs a test that places both writes on the edges of
-       a checkpoint pass, and fails on release 1.2.1's RTL
+       a checkpoint pass, and fails on release 1.2.1's RTL. Checkpoint
+       passes made unclean at *V* = 0 and *V* = 1 test the count rule
+   * - The synthesis numbers private names per module before mapping, in
+       both kits, and the spare script keeps the densest grid squares that
+       the bound of 350 cells leaves room for
+     - Identical lanes then map alike, which keeps the placed cells within
+       50,000, and the spares stay within their bound when more squares
+       reach 300 cells
    * - Documents: the outcomes outside the rate contracts, an event at the
        end of a restore pass, a transfer waiting when ``rst_n`` falls, the
        arrival of statistics increments, a ``CKPT_INTERVAL`` write against
@@ -60,22 +68,25 @@ The changes of release 1.3 and their reasons are listed below.
 Results
 -------
 
-The first layout of this RTL, run r20 (commit 39a4467, sign-off with
-``--record`` of commit 20c12f5), gave SIGNOFF OPEN on ``galah_ec`` with only
-the mutants check open (28 checks passed). ``equiv`` proved all 8,408
-registers equal to its synthesis, ``rtl`` passed, and gate simulation passed
-24 of 24, the new part included. Setup is +0.106 ns, hold +0.050 ns, power
-78.1 mW and the worst static drop 0.033%. The kit equivalence, scan shift,
-four-state check and views (13 of 13) passed. The targets script fails on
-the placed cells, 50,449 against at most 50,000. Commit 0f5758c numbers the
-private names per module before synthesis, so that identical lanes map
-alike (41,163 synthesized cells in a trial, against 41,839), and commit
-9f799a2 keeps the spare grid within its bound when more squares qualify.
-The second layout with both, run r22, had not ended when these notes were
-written, and no release run has been made. The control mutant 110 that the
-new rule brought into the draw survived run r20, and the part ``ckpt_flag``
-written for it afterwards catches it (25 of 30 and 19 of 20 in continuous
-integration on commit 35b7779).
+The layout judged for release 1.3 is run r22, ``make eco`` of commit
+9f799a2, which places 49,798 cells against at most 50,000 from a synthesis
+of 41,153. Sign-off with ``--record`` on that layout (commit 60fda1e) gave
+SIGNOFF OPEN on ``galah_ec`` with 28 checks passed and only the mutants
+check open.
+``equiv`` proved all 8,408 registers equal to the synthesis, ``rtl``
+passed, and gate simulation of the final netlist passed every run from
+every start. Setup is +0.131 ns, hold +0.054 ns, power 77.7 mW and the
+worst static drop 0.036%. The kit equivalence, scan shift, four-state and
+targets checks passed, and so did the views (13 of 13). The sky130
+level's gate simulation of a final netlist still stops on its 'tool:' row,
+and the synthesized sky130 netlist passes all twelve runs from every start.
+
+The mutants check catches 25 of 30 (at least 26) and 18 of 20 control.
+Control mutant 110, which the new rule brought into the draw, survives the
+part ``ckpt_flag``, and no bench run takes the branch that it changes at
+*V* = 3 (specification, section 10.3). Continuous integration on commit
+35b7779 gave the same 18 of 20. The figures against release 1.2.1 are in
+the specification, section 13.
 
 Release 1.2.1
 =============

@@ -1288,11 +1288,12 @@ if a clock net over the limit reaches it.
 The register skew is the spread of late clock arrival over the registers of
 ``clk``, and the macro offset is the mean clock arrival at the macro clock
 pins against the register mean. Both are read with sign-off's parasitics and
-derates, one corner a session, by ``scripts/clock_skew.tcl``. Release 1.2
-(run r16) gives the figures below. The early macro clock exceeds the
-register skew at every corner.
+derates, one corner a session, by ``scripts/clock_skew.tcl``. The layout
+of release 1.3 (run r22) gives the figures below, over 8,330 registers and
+18 macro clock pins. The early macro clock exceeds the register skew at
+every corner.
 
-.. list-table:: Clock ``clk`` of release 1.2 (run r16, ns)
+.. list-table:: Clock ``clk`` of release 1.3 (run r22, ns)
    :header-rows: 1
    :widths: 28 24 16 16 16
 
@@ -1302,20 +1303,20 @@ register skew at every corner.
      - Register mean
      - Macros early
    * - slow_1p08V_125C
-     - 1.545 to 2.156
-     - 0.448
-     - 1.913
-     - 0.583
+     - 1.691 to 2.287
+     - 0.418
+     - 2.107
+     - 0.579
    * - typ_1p20V_25C
-     - 0.980 to 1.369
-     - 0.286
-     - 1.215
-     - 0.381
+     - 1.066 to 1.452
+     - 0.274
+     - 1.338
+     - 0.377
    * - fast_1p32V_m40C
-     - 0.666 to 0.930
-     - 0.194
-     - 0.822
-     - 0.265
+     - 0.723 to 0.989
+     - 0.190
+     - 0.908
+     - 0.262
 
 Cross-die paths
 ---------------
@@ -1605,14 +1606,17 @@ difference at the ports.
      - equivalent, 229 s. It takes the cleared ``ckpt_write`` inside the
        reset, before anything that it feeds is released.
 
-On the RTL of release 1.3 (run r20) the draw keeps the five survivors above
-and control mutant 105, and adds control mutant 110 (``ec_guard.sv`` line
-588, the test of ``V = 3`` in the branch of a checkpoint pass that is not
-clean, stuck at 1), which set ``V = 2`` after any such pass. The check then
-caught 25 of 30 and 18 of 20. The part ``ckpt_flag`` makes checkpoint passes
-unclean at ``V = 0`` and ``V = 1`` and fails on that mutation made by hand,
-and with it the check catches 25 of 30 and 19 of 20 (continuous integration
-on commit 35b7779).
+On the RTL of release 1.3 the draw keeps the five survivors above and
+control mutant 105, and adds control mutant 110 (``ec_guard.sv`` line 588,
+the test of ``V = 3`` in the branch of a checkpoint pass that is not clean,
+stuck at 1), which sets ``V = 2`` after any such pass. The check catches 25
+of 30 and 18 of 20 with the testbench of release 1.3, both in continuous
+integration on commit 35b7779 and in the record run of layout r22, and
+draw 110 survives. The part ``ckpt_flag`` makes checkpoint passes unclean
+at ``V = 0`` and ``V = 1``. It fails on the change of line 588 made by hand
+in the RTL, but it does not catch the mutant that the check makes. No bench
+run takes that branch at ``V = 3``, and coverage lists ``ec_guard.sv:588``
+(``cond_then``) among the branches not covered.
 
 Control mutant 111 (``sum_unit.in_valid`` never reset) is caught by the
 test-mode trial of ``reset_traffic``. With ``test_mode`` low it is not
@@ -1665,32 +1669,38 @@ on the control of draw 26. That control leaves the setup of the proof of draw
 
 The figures below come from the sign-off checks on the RTL of each release.
 Those of release 1.1.1 are from ``signoff run signoff/galah_ec.toml --only
-mutants,coverage`` on commit 7b1bc37, whose testbench is that of the release.
+mutants,coverage`` on commit 7b1bc37, whose testbench is that of the release,
+and those of release 1.3 from the record run of layout r22.
 
 .. list-table:: Coverage and mutants
    :header-rows: 1
-   :widths: 31 23 23 23
+   :widths: 24 19 19 19 19
 
    * - Figure
      - Release 1.0
      - Release 1.1
      - Release 1.1.1
+     - Release 1.3
    * - Lines covered
      - 987 of 991 (99.6%)
      - 1,171 of 1,173 (99.8%)
      - 1,171 of 1,173 (99.8%)
+     - 1,185 of 1,187 (99.8%)
    * - Branches covered
      - 380 of 387 (98.2%)
      - 425 of 432 (98.4%)
      - 427 of 432 (98.8%)
+     - 434 of 439 (98.9%)
    * - Mutants caught, all
      - 27 of 30
      - 24 of 30
+     - 25 of 30
      - 25 of 30
    * - Mutants caught, control
      - 19 of 20
      - 18 of 20
      - 19 of 20
+     - 18 of 20
 
 Edge of the freeze-end flag
 ---------------------------
@@ -2597,8 +2607,16 @@ eco`` with the outline, floorplan, grid, pins and constraints of release
 the spare clusters are placed again on the grid that global placement gives
 (section 8.5).
 
-The figures below come from the record run r20 against release 1.2.1's
-record run r18.
+The layout places 49,798 cells, within the bound of 50,000, from a
+synthesis of 41,153 cells. Before mapping, the synthesis numbers private
+names per module instead of across the whole design
+(``flow/synth_canonicalize.tcl``), so identical units such as the eight
+lanes map to the same cells. Against release 1.2's layout the logic grows
+by 206 cells and the flip-flops by 17 (``HOLD`` and the sixteen flags).
+
+The figures below are those of sign-off on the layout of run r22, against
+release 1.2.1's record run r18. The cell classes are counted by
+``scripts/targets.tcl``.
 
 .. list-table:: Release 1.3 against release 1.2.1
    :header-rows: 1
@@ -2606,36 +2624,31 @@ record run r18.
 
    * - Figure
      - Release 1.2.1 (run r18)
-     - Release 1.3 (run r20)
+     - Release 1.3 (run r22)
    * - Synthesized cells
      - 41,591 (layout of 40,901)
-     - 41,829
+     - 41,153
    * - Placed cells (at most 50,000)
      - 49,520
-     - 50,449
+     - 49,798
+   * - Logic, repair buffers, hold cells
+     - 30,062, 8,866, 669
+     - 30,268, 8,875, 695
    * - Spares and ties, clusters
      - 274 and 70, 34 (25 spares used)
-     - 266 and 68, 33 (none used)
+     - 274 and 70, 34 (none used)
    * - Setup slack, ``func``, slow (ns)
      - +0.087
-     - +0.106
+     - +0.131
    * - Hold slack, fast (ns)
      - +0.050
-     - +0.050
+     - +0.054
    * - Setup slack, ``shift``, slow (ns)
      - +5.25
-     - +4.91
+     - +4.99
    * - Power at the workload (mW)
      - 77.7
-     - 78.1
+     - 77.7
    * - Static drop, worst rail
      - 0.039% (``VSS``)
-     - 0.033% (``VSS``)
-
-The placed cells miss the bound of 50,000 by 449. The logic placed from the
-synthesis of the present RTL is 820 cells larger than release 1.2's, although
-the RTL added since then (``HOLD``, the revision field and the sixteen flags)
-takes a few dozen cells. The growth comes from how the synthesis maps units
-whose RTL did not change, as it already did for release 1.2.1's RTL (section
-12). The miss stands in the sign-off pending list.
-
+     - 0.036% (``VDD``)
