@@ -48,6 +48,16 @@ The changes of release 1.3 and their reasons are listed below.
      - The new outcome needs a test that places both writes on the edges of
        a checkpoint pass, and fails on release 1.2.1's RTL. Checkpoint
        passes made unclean at *V* = 0 and *V* = 1 test the count rule
+   * - The reference model applies a pass end after every event of the
+       end's edge ``D + 27``, judges an impulse by its event edge, and takes
+       a decision after the residual of the edge before. The ``checkpoint``
+       run gains the part ``pass_end``, with impulses at ``D - 1``,
+       ``D + 26`` and ``D + 27`` and a flag at ``D + 27``
+     - The model applied the end one edge early and judged impulses one
+       edge late, unlike the RTL and the specification (section 4.2). A
+       flag at ``D + 27`` at *V* = 0 and impulses at ``D - 1`` and
+       ``D + 26`` showed the difference at the ports. The part fails with
+       the old model
    * - The synthesis numbers private names per module before mapping, in
        both kits, and the spare script keeps the densest grid squares that
        the bound of 350 cells leaves room for

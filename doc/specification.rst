@@ -1420,7 +1420,9 @@ passes only when every part has passed. Each part can also be run alone with
      - Ring wrapping, events before the first checkpoint and after the interval
        is rewritten, ``CKPT_INTERVAL`` writes swept across a decision point;
        then ``step_race``, ``STEP`` writes swept across a decision point at
-       both fabric-clock parities
+       both fabric-clock parities; then ``pass_end``, impulses at ``D - 1``,
+       ``D + 26`` and ``D + 27`` and a flag at ``D + 27`` of a checkpoint
+       pass, with ``LINE_STATE`` read after each pass
      - pass
    * - ``burst``
      - Burst flags at every cycle of a pass, in checkpoint and restore passes;

@@ -295,6 +295,7 @@ package ec_model_pkg;
     bit     pass_held[LINES];
     bit     pass_blocked[LINES];
     bit     pass_event[LINES];
+    bit     pass_late_mark[LINES];
     bit     pass_cleared[LINES];
     int     pass_coef[LINES][TAPS];
 
@@ -450,6 +451,7 @@ package ec_model_pkg;
         pass_held[l]       = 0;
         pass_blocked[l]    = 0;
         pass_event[l]      = 0;
+        pass_late_mark[l]  = 0;
         pass_cleared[l]    = 0;
         for (int t = 0; t < TAPS; t++)
           pass_coef[l][t] = 0;
@@ -759,6 +761,7 @@ package ec_model_pkg;
       pass_held[line]       = hold;
       pass_blocked[line]    = 0;
       pass_event[line]      = 0;
+      pass_late_mark[line]  = 0;
       pass_cleared[line]    = 0;
       passes_total++;
       if (adapts) begin
@@ -821,7 +824,6 @@ package ec_model_pkg;
 
     function void pass_edge(int line);
       longint j;
-      bit     clean;
       if (!pass_active[line])
         return;
       if (now == pass_decision[line] + HOLD_EDGE)
@@ -834,7 +836,14 @@ package ec_model_pkg;
           for (int k = 0; k < LANES; k++)
             coef[line][pass_write_slot[line]][int'(j) * LANES + k] = pass_coef[line][int'(j) * LANES + k];
       end
-      if (now != pass_decision[line] + PASS_END)
+    endfunction
+
+    // The end falls at edge D + PASS_END + 1 but is applied in the call of the
+    // next edge, after the residual that the guard took at D + PASS_END + 1, so
+    // that every event of the end's edge sees the state before it.
+    function void pass_end_of(int line);
+      bit clean;
+      if (!pass_active[line] || now != pass_decision[line] + PASS_END + 2)
         return;
       clean = !pass_blocked[line] && !pass_event[line];
       if (pass_kind[line] == KIND_CHECKPOINT) begin
@@ -850,7 +859,7 @@ package ec_model_pkg;
         end else if (valid_ckpt[line] > 2)
           valid_ckpt[line] = 2;
       end
-      if (pass_kind[line] == KIND_RESTORE && clean)
+      if (pass_kind[line] == KIND_RESTORE && clean && !pass_late_mark[line])
         rollback[line] = 0;
       pass_active[line] = 0;
     endfunction
@@ -879,13 +888,16 @@ package ec_model_pkg;
     // Events and guard
     // ------------------------------------------------------------------------------
 
-    function void line_event(int line);
-      if (pass_active[line] && now >= pass_decision[line] && now <= pass_decision[line] + PASS_END)
+    function void line_event(int line, longint at);
+      if (pass_active[line] && at >= pass_decision[line] && at <= pass_decision[line] + PASS_END)
         pass_event[line] = 1;
       if (!frozen[line]) begin
         if (valid_ckpt[line] >= 1 || rollback[line])
           use_ckpt_state($sformatf("event of line %0d", line));
         if (valid_ckpt[line] >= 1) begin
+          // a mark at the end's edge outlives a restore pass that ends there
+          if (pass_active[line] && at == pass_decision[line] + PASS_END + 1)
+            pass_late_mark[line] = 1;
           rollback[line] = 1;
           count(line, ST_ROLLBACK);
         end
@@ -915,7 +927,7 @@ package ec_model_pkg;
       if (r.impulse) begin
         impulses++;
         count(line, ST_IMPULSE);
-        line_event(line);
+        line_event(line, now - 1);
         quiet[line] = 0;
       end else begin
         power[line] = power[line] + ((sq - power[line]) >>> 4);
@@ -1271,11 +1283,6 @@ package ec_model_pkg;
           start_late_reported = 1;
         end
       end
-      // decision points see the state before this edge
-      for (int l = 0; l < LINES; l++)
-        if (is_decision(l))
-          decide(l);
-
       // residual leaving at this edge
       have_output = 0;
       if (pipe.size() > 0 && pipe[0].accept == now - 4) begin
@@ -1292,15 +1299,25 @@ package ec_model_pkg;
         exp_res_impulse = r.align_error || r.impulse;
       end
 
+      // decision points see the state before this edge, the residual of the
+      // edge before included
+      for (int l = 0; l < LINES; l++)
+        if (is_decision(l))
+          decide(l);
+
+      // pass ends of the edge before, after its residual
+      for (int l = 0; l < LINES; l++)
+        pass_end_of(l);
+
       // burst events of this edge, after the residual of the edge before
       if (available)
         for (int l = 0; l < LINES; l++)
           if (in.burst_flag[l] && (!flag_1[l] || now == start_edge)) begin
             count(l, ST_BURST);
-            line_event(l);
+            line_event(l, now);
           end
 
-      // coefficient writes and pass ends
+      // coefficient writes
       for (int l = 0; l < LINES; l++)
         pass_edge(l);
 

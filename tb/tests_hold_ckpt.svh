@@ -23,7 +23,8 @@
   localparam real HOLD_CKPT_OFFSET_NS  = 0.3;
   localparam real HOLD_CKPT_ADVANCE_NS = 0.6;
 
-  // Pass end and a burst flag late enough to find the line settled
+  // First edge after the pass end, and a burst flag late enough to find the
+  // line settled
   localparam int HOLD_CKPT_END       = 28;
   localparam int HOLD_CKPT_LATE      = 88;
   localparam int HOLD_CKPT_LATE_HIGH = 472;
@@ -139,10 +140,11 @@
   // ------------------------------------------------------------------------------
 
   // HOLD is performed at D + 8, so the pass at D still adapts. CKPT_INTERVAL
-  // follows 20 edges later, at the pass end D + 28, or 19 edges later with
-  // the fabric advanced, at D + 27 in flight. A flag that rises at D + 27 sees
-  // V before the pass end, one at D + 28 sees it after the end and before the
-  // clear of a write at D + 28, and one at D + 29 sees that clear.
+  // follows 20 edges later at D + 28, the first edge after the pass end, or 19
+  // edges later with the fabric advanced, at D + 27 in flight. A flag that
+  // rises at D + 27 sees V before the pass end, one at D + 28 sees it after
+  // the end and before the clear of a write at D + 28, and one at D + 29 sees
+  // that clear.
   task automatic hold_ckpt_pair(int line, bit advance, int flag_at, int flag_high, bit marked);
     longint     decision;
     ec_transfer hold_write;
@@ -192,7 +194,7 @@
     hold_line_state(line, later);
     $display("HOLD performed at %s, CKPT_INTERVAL %0d edges later at %s, pass end at %s, flag from %s: V = %0d, L = %0d, rollback %s",
              hold_ckpt_at(hold_edge, decision), ckpt_edge - hold_edge, hold_ckpt_at(ckpt_edge, decision),
-             hold_at(HOLD_CKPT_END), hold_at(flag_at), later[5:4], later[3:2], later[1] ? "marked" : "not marked");
+             hold_at(PASS_END + 1), hold_at(flag_at), later[5:4], later[3:2], later[1] ? "marked" : "not marked");
     if (later[5:4] != 2'd0 || later[3:2] != earlier[3:2] + 2'd1)
       bench_fail($sformatf("line %0d reads V = %0d and L = %0d after the pass, V = 0 and L = %0d required",
                            line, later[5:4], later[3:2], earlier[3:2] + 2'd1));
