@@ -573,8 +573,8 @@ scripts passed, so release 1.3 is not signed off. The sky130 level ends
        parts written for them drove each case without a difference, but no
        proof has decided them. Of the control survivors, draw 105 is proved
        equivalent. Draw 110 (the test of *V* = 3 in the rule of a
-       checkpoint pass that is not clean, stuck at 1) survives the bench
-       part ``ckpt_flag``, and no bench run takes that branch at *V* = 3.
+       checkpoint pass that is not clean, stuck at 1, on line 2) is caught
+       by the bench part ``ckpt_flag``, which covers all sixteen lines.
    * - sky130 final gate simulation
      - The check asks for a routed database to write a final netlist, and
        the sky130 build is synthesized only. The synthesized sky130 netlist

@@ -92,10 +92,11 @@ level's gate simulation of a final netlist still stops on its 'tool:' row,
 and the synthesized sky130 netlist passes all twelve runs from every start.
 
 The mutants check catches 25 of 30 (at least 26) and 18 of 20 control.
-Control mutant 110, which the new rule brought into the draw, survives the
-part ``ckpt_flag``, and no bench run takes the branch that it changes at
-*V* = 3 (specification, section 10.3). Continuous integration on commit
-35b7779 gave the same 18 of 20. The figures against release 1.2.1 are in
+Control mutant 110, which the new rule brought into the draw, changes the
+count rule of line 2 alone. It survived the record run, whose part
+``ckpt_flag`` drove line 9 only, and continuous integration on commit
+35b7779 (18 of 20). The part now drives all sixteen lines and catches it,
+which gives 25 of 30 and 19 of 20 (specification, section 10.3). The figures against release 1.2.1 are in
 the specification, section 13.
 
 Release 1.2.1

@@ -1444,7 +1444,7 @@ passes only when every part has passed. Each part can also be run alone with
        ``hold``, the adaptation hold; then ``hold_ckpt``, ``CKPT_INTERVAL``
        writes at the edges of a checkpoint pass and the hold sequence with
        its two writes 19 edges apart; then ``ckpt_flag``, checkpoint passes
-       made unclean at ``V = 0`` and ``V = 1``
+       of all sixteen lines made unclean at ``V = 0`` and ``V = 1``
      - pass
    * - ``limits``
      - Every statistics word of every line wrapping, the estimate and a
@@ -1611,14 +1611,14 @@ difference at the ports.
 On the RTL of release 1.3 the draw keeps the five survivors above and
 control mutant 105, and adds control mutant 110 (``ec_guard.sv`` line 588,
 the test of ``V = 3`` in the branch of a checkpoint pass that is not clean,
-stuck at 1), which sets ``V = 2`` after any such pass. The check catches 25
-of 30 and 18 of 20 with the testbench of release 1.3, both in continuous
-integration on commit 35b7779 and in the record run of layout r22, and
-draw 110 survives. The part ``ckpt_flag`` makes checkpoint passes unclean
-at ``V = 0`` and ``V = 1``. It fails on the change of line 588 made by hand
-in the RTL, but it does not catch the mutant that the check makes. No bench
-run takes that branch at ``V = 3``, and coverage lists ``ec_guard.sv:588``
-(``cond_then``) among the branches not covered.
+stuck at 1). The check mutates the logic of one line, line 2, where an
+unclean checkpoint pass at ``V = 0`` or ``V = 1`` then sets ``V = 2``. The
+part ``ckpt_flag`` makes checkpoint passes unclean at ``V = 0`` and
+``V = 1`` on all sixteen lines at once and reads every line's
+``LINE_STATE``, so it catches the mutant (``line 2 reads V = 2 and L = 0
+after an unclean checkpoint pass``). With it the check catches 25 of 30 and
+19 of 20. The bench of the record run of layout r22 ran the part on line 9
+alone and caught 18 of 20.
 
 Control mutant 111 (``sum_unit.in_valid`` never reset) is caught by the
 test-mode trial of ``reset_traffic``. With ``test_mode`` low it is not

@@ -86,9 +86,17 @@ Control mutant 110 survives here as it did in run r20. The mutants check of
 continuous integration on commit 35b7779 also left it alive (18 of 20
 control, ``runs`` of that check), so the bench part ``ckpt_flag`` does not
 catch the mutant that the check makes. Commit c092d75 said the opposite,
-which was a misreading of that log. Coverage shows the reason: the branch
-``ec_guard.sv:588 (cond_then)``, a checkpoint pass that is not clean at
-*V* = 3, is never taken by the bench.
+which was a misreading of that log. The check's mutated netlist shows the
+reason: the mutant sits on line 2's copy of the count logic alone, and
+``ckpt_flag`` drove line 9. The part now drives all sixteen lines and reads
+each line's ``LINE_STATE``. With it, ``signoff run --only
+lock,design,bench,mutants`` with that bench (and the part ``pass_end``) gives 25 of 30
+and 19 of 20, with draw 110 caught by run ``errors``:
+
+.. code-block:: text
+
+    BENCH CHECK edge 102674: line 2 reads V = 2 and L = 0 after an unclean checkpoint pass and a later flag, V = 0 and L = 0 required
+    110,control,caught,test=errors,"rtl/ec_guard.sv:588: 'checkpoints[l] == 2'd3' stuck at 1, in the logic of guard.checkpoints"
 
 The own scripts on the same database all passed: kit equivalence (8,411
 registers), scan shift (chains of 1,185 and 1,186 flip-flops and one of

@@ -28,8 +28,9 @@ meets every target of the specification. Its record run (sign-off with
 with only the mutants check open: `equiv` proved all 8,408 registers equal
 to its synthesis, `rtl` passed, and timing met at every corner in both modes
 with setup +0.131 ns and hold +0.054 ns. The own scripts and `make views`
-passed on it. The mutants check catches 25 of 30 (at least 26) and 18 of 20
-control, with control mutant 110 alive. Release 1.3 is not declared, and
+passed on it. The mutants check caught 25 of 30 (at least 26) and 18 of 20
+control there. The bench part `ckpt_flag` now drives all sixteen lines and
+catches control mutant 110, which gives 25 of 30 and 19 of 20. Release 1.3 is not declared, and
 its release run has not ended. Continuous integration (`.ci/run` in a
 clean clone with an empty HOME) passed on 35b7779 in 1,904 s. The mutants
 check and the sky130 final gate simulation ('tool:') stand in
@@ -68,7 +69,7 @@ of releases 1.1.1 and 1.2 are in `doc/release_notes.rst`.
 | sky130 netlist under the same testbench | pass | 12 of 12 runs from every start | 12 of 12 runs from every start (r19) | 12 of 12 runs from every start (sky130 synthesis of 0f5758c, bench of 826d31a) | sky130 level, gatesim |
 | sky130 and IHP netlists equal outside the wrappers | proved | proved, 8,390 registers | proved, 8,395 registers (r19) | proved, 8,411 registers | `scripts/kit_equivalence.sh` |
 | Coverage | 90% of lines and branches | 99.6%, 98.2% | 99.8%, 98.9% | 99.8%, 98.9% | sign-off coverage |
-| Mutants | 85% of 30, 70% of 20 control | 27 of 30, 19 of 20 | 25 of 30 (open), 19 of 20 | 25 of 30 (open), 18 of 20 | sign-off mutants |
+| Mutants | 85% of 30, 70% of 20 control | 27 of 30, 19 of 20 | 25 of 30 (open), 19 of 20 | 25 of 30 (open), 19 of 20 (18 of 20 in r22's record run) | sign-off mutants |
 | DRC and LVS with the kit's decks | clean | 0 violations; LVS match | 0 violations; LVS match | 0 violations; LVS match | sign-off drc, lvs |
 | Sign-off | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF OPEN (mutants) | SIGNOFF OPEN (mutants) | `make signoff` |
 
@@ -222,15 +223,15 @@ notes).
 
 Open:
 
-- The sign-off mutants check: 25 of 30 (at least 26) and 18 of 20 control
-  on the RTL of release 1.3 (record run of r22). The five survivors are those of release 1.2.1,
+- The sign-off mutants check: 25 of 30 (at least 26) and 19 of 20 control
+  on the RTL of release 1.3 with the present bench (18 of 20 in the record
+  run of r22). The five survivors are those of release 1.2.1,
   expected to change no output of the block; `scripts/mutant_equivalence.sh`
   proves draws 1 and 2 equivalent on their units, and draws 15, 25 and 26
   are argued equivalent at the ports (specification, section 10.3). The
-  control survivors are draw 105, proved equivalent, and draw 110 (the
-  test of *V* = 3 in the rule of a checkpoint pass that is not clean, stuck
-  at 1). The bench part `ckpt_flag` does not catch draw 110, because no
-  bench run takes that branch at *V* = 3. `scripts/mutant_equivalence.sh`
+  control survivor is draw 105, proved equivalent. Draw 110 (the count rule
+  of an unclean checkpoint pass on line 2) is caught by `ckpt_flag` since
+  the part drives all sixteen lines. `scripts/mutant_equivalence.sh`
   fails while its undecided cases stand.
 - The sky130 level's gate simulation of a final netlist is listed in
   `signoff/pending` with a reason that starts with 'tool:': the sky130 build
