@@ -242,6 +242,13 @@ Open:
   (rows R6-3 and R6-6), and `CKPT_INTERVAL` writes from `D + 1` to `D + 26`
   of a checkpoint pass, which rest on the model. The fabric flip-flops and a
   spare register without reset stay untried (rows R5-12, R5-13).
+- Run `errors` started with `+seed=1` (a seed that sign-off does not use)
+  fails three scenario checks of the part `hold_ckpt` ("scenario not
+  reached: estimates of line 5 from its live set and its checkpoint
+  differ"), with the present and the previous model alike. The
+  specification says that every seed reaches every scenario, so this is a
+  weakness of the part. The default seeds of sign-off and seeds 2 and 3
+  pass.
 - Rows R3-9 and R4-1 to R4-8 of the design review belong to the second part
   of the recovery plan, which is not taken.
 - Placed cells stay 1.61 times the requirements' estimate of about 31,000.
