@@ -546,8 +546,8 @@ period.
 Open items
 ==========
 
-The items below are open in release 1.3, which is not declared, and whose
-release run has not ended. The mutants check and the sky130 final gate
+The items below are open in release 1.3, whose release run r23 ended
+``SIGNOFF OPEN`` with the mutants check as its only open check. The mutants check and the sky130 final gate
 simulation stand in the sign-off pending list, the second with a reason that
 starts with 'tool:'. The record run of r22 ended ``SIGNOFF OPEN`` on the IHP
 level with the mutants check as its only open check, and the project's own

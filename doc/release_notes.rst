@@ -7,8 +7,9 @@ Galah-EC release notes
 Release 1.3
 ===========
 
-Release 1.3 is not yet declared, and its release run has not ended. It
-mends the adaptation hold of release 1.2.1. A checkpoint pass in flight at a
+Release 1.3 has the design inputs of commit 45c58ed and is not signed off.
+Its release run r23 gave ``SIGNOFF OPEN`` on ``galah_ec`` with only the
+mutants check open, and every own script passed. It mends the adaptation hold of release 1.2.1. A checkpoint pass in flight at a
 write of ``CKPT_INTERVAL`` now advances the live slot but adds no
 checkpoint, so after ``HOLD`` and a write of ``CKPT_INTERVAL`` every counted
 checkpoint holds the held set, whatever the gap between the two writes. The
@@ -91,13 +92,25 @@ targets checks passed, and so did the views (13 of 13). The sky130
 level's gate simulation of a final netlist still stops on its 'tool:' row,
 and the synthesized sky130 netlist passes all twelve runs from every start.
 
-The mutants check catches 25 of 30 (at least 26) and 18 of 20 control.
-Control mutant 110, which the new rule brought into the draw, changes the
+The mutants check of that run caught 25 of 30 (at least 26) and 18 of 20
+control. Control mutant 110, which the new rule brought into the draw, changes the
 count rule of line 2 alone. It survived the record run, whose part
 ``ckpt_flag`` drove line 9 only, and continuous integration on commit
 35b7779 (18 of 20). The part now drives all sixteen lines and catches it,
 which gives 25 of 30 and 19 of 20 (specification, section 10.3). The figures against release 1.2.1 are in
 the specification, section 13.
+
+The release run r23 is ``make signoff`` of commit 45c58ed with an empty
+build folder. It rebuilt r22's final database byte for byte, the record
+check passed 17 of 17 against r22's figures, and it ended ``SIGNOFF OPEN``
+on ``galah_ec`` with 29 checks passed and only the mutants check open (25 of
+30, 19 of 20). Gate simulation of the final netlist passed 24 of 24. The
+sky130 level ended ``SIGNOFF PARTIAL`` on its 'tool:' row, and the kit
+equivalence, scan shift, four-state and targets scripts passed. The run
+began on a clean clone of commit 60fda1e and was fast-forwarded to 45c58ed
+during the ECO stage. The commits in between change documents, run records,
+the reference model and the testbench, which the layout stages do not read.
+Continuous integration passed in a clean clone of 45c58ed in 1,896 s.
 
 Release 1.2.1
 =============

@@ -283,6 +283,16 @@ marks a figure that the run did not reach.
      - 0
      - 49,798
      - 1,019,963
+   * - r23
+     - 39a4467
+     - release run, ``make signoff`` of 45c58ed
+     - +0.131
+     - 0
+     - +0.054
+     - 0
+     - 0
+     - 49,798
+     - 1,019,963
 
 Rows r11a to r11d are trials of uncommitted working trees on the way to
 release 1.1. Their cells are placed cells unless marked. Row r16a gives the
@@ -339,6 +349,8 @@ The records below describe the runs that decided something.
 * ``r22_layout.rst``: the second layout of the release 1.3 RTL, with private
   names numbered per module and the spare grid held to its bound, within
   the placed-cell target, and its record run, views and own scripts.
+* ``r23_release_run.rst``: ``make signoff`` of release 1.3, which
+  reproduced r22 byte for byte, with the verdict.
 * ``kit_equivalence_limit.rst``: the kit equivalence script fails when its
   proof time limit runs out, shown on a planted fault, and the proof of
   release 1.1 by signal correspondence with its planted fault.

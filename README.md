@@ -14,27 +14,26 @@ memory), and the same RTL is synthesized for sky130.
 
 ![Spare clusters of run r22 over the placed cells and the macros: grid clusters red, unit clusters blue; none is used](runs/galah_ec_spares.png)
 
-**Status.** Release 1.0 (commit 69525c6, run r10) is signed off: SIGNOFF
-PASS on `galah_ec`. Release 1.2.1 (declared on 99fc936) is the last declared
-release, not signed off. The work towards release 1.3 mends its adaptation
-hold: a checkpoint pass in flight at a write of `CKPT_INTERVAL` now advances
-the live slot but adds no checkpoint, so after `HOLD` and that write every
-counted checkpoint holds the held set, whatever the gap between the two
-writes (interface, section 10). The block is laid out again from its RTL,
-because the change reaches the checkpoint count of all sixteen lines.
-Layout r22 (`make eco` in a clean clone of 9f799a2) places 49,798 cells and
-meets every target of the specification. Its record run (sign-off with
-`--record` on a clone of 60fda1e, `runs/r22_layout.rst`) gave SIGNOFF OPEN
-with only the mutants check open: `equiv` proved all 8,408 registers equal
-to its synthesis, `rtl` passed, and timing met at every corner in both modes
-with setup +0.131 ns and hold +0.054 ns. The own scripts and `make views`
-passed on it. The mutants check caught 25 of 30 (at least 26) and 18 of 20
-control there. The bench part `ckpt_flag` now drives all sixteen lines and
-catches control mutant 110, which gives 25 of 30 and 19 of 20. Release 1.3 is not declared, and
-its release run has not ended. Continuous integration (`.ci/run` in a
-clean clone with an empty HOME) passed on 35b7779 in 1,904 s. The mutants
-check and the sky130 final gate simulation ('tool:') stand in
-`signoff/pending`.
+**Status.** Release 1.3 is declared on the commit that adds its release
+run record, with the design inputs of commit 45c58ed. It is not signed off:
+release run r23 (`make signoff` of 45c58ed, `runs/r23_release_run.rst`) gave
+SIGNOFF OPEN on `galah_ec` with only the mutants check open (25 of 30 against
+at least 26, 19 of 20 control), and every own script passed. Release 1.0
+(commit 69525c6, run r10) is the signed-off release: SIGNOFF PASS.
+
+Release 1.3 mends the adaptation hold of release 1.2.1: a checkpoint pass in
+flight at a write of `CKPT_INTERVAL` now advances the live slot but adds no
+checkpoint, so after `HOLD` and that write every counted checkpoint holds the
+held set, whatever the gap between the two writes (interface, section 10).
+The block is laid out again from its RTL, because the change reaches the
+checkpoint count of all sixteen lines. Its layout is run r22 (`make eco` in
+a clean clone of 9f799a2), which r23 rebuilt byte for byte. It places 49,798
+cells and meets every target of the specification. `equiv` proved all 8,408
+registers equal to its synthesis, `rtl` passed, and timing met at every
+corner in both modes with setup +0.131 ns and hold +0.054 ns. `make views`
+passed on it. Continuous integration (`.ci/run` in a clean clone of 45c58ed
+with an empty HOME) passed in 1,896 s. The mutants check and the sky130 final
+gate simulation ('tool:') stand in `signoff/pending`.
 
 ## Targets
 
@@ -79,7 +78,7 @@ Run records are in `runs/` (`runs/r10_final_signoff.rst`,
 run table is `runs/README.rst`. The figures that the sign-off command
 records are in `runs/signoff.csv`, written by the record run of r22.
 
-## Release 1.3 (not declared)
+## Release 1.3
 
 Release 1.3 changes one outcome at the ports. A checkpoint pass in flight at
 a write of `CKPT_INTERVAL`, one for which the write is performed from its
@@ -109,6 +108,16 @@ cells each. `flow/synth_canonicalize.tcl` now numbers those names per
 module before mapping (commit 0f5758c), which makes identical units map
 alike. The second layout, run r22, is built with it and places 49,798
 cells (41,153 synthesized).
+
+The design inputs of release 1.3 are those of commit 45c58ed, whose
+`runs/signoff.csv` comes from r22's record run. The release run r23 began on
+a clean clone of 60fda1e with an empty build folder and was fast-forwarded
+to 45c58ed while its ECO stage ran. The commits in between change documents,
+run records, the reference model (a pass end after every event of its
+edge) and the testbench (parts `pass_end` and `ckpt_flag` on all sixteen
+lines), none of which the layout stages read, so the sign-off command and
+the own scripts judged 45c58ed. Later commits add only this record and
+documents.
 
 ## Release 1.2.1
 
