@@ -160,14 +160,10 @@ count checkpoint passes as before.
 a whole pass and never for part of one. A write performed at ``D + 8`` or
 later takes effect from the next pass.
 
-``HOLD`` was added in release 1.2.1 by a change in the metal layers alone
-(section 12). Its register is the spare flip-flop of the select cluster
-beside ``xrdata``, on the ungated ``clk`` and the core reset, with a
-multiplexer as its load enable. Like every spare it has no scan input and
-joins no scan chain, so scan does not observe or control it. The RTL
-describes the same next state: the write decode, the load enable, the
-read-back on bit 16 of ``xrdata``, which overrides the read data register's
-next value by the request address alone, and the gate of the update term.
+``HOLD`` is an ordinary flip-flop of ``ec_regs`` on ``clk`` and the core
+reset, loaded by a write of ``FROZEN``. It is in the scan chains (section
+7.4), so scan controls and observes it like any other register. It is read
+back on bit 16 of ``FROZEN``.
 
 Checkpoints and rollback
 ========================
@@ -802,9 +798,7 @@ in the read decode, and the word 0x820 that it would add is unmapped in
 data ahead of one bit of ``xrdata[15:8]`` at its D pin, with the read data on
 A1, the select on S and its tied-high A0 passed when ``ID`` is read. The D pin
 can be cut because ``xrdata`` loads through a gated clock.
-Release 1.2.1 uses the select cluster for the control-group select as well,
-and the revision multiplexers for the ``FROZEN`` select and ``HOLD``, as
-section 12 gives.
+Release 1.3 uses no spare (section 13).
 
 Gate inputs are tied through shared tie cells of at most eight loads, and
 outputs are left open. The gates and ties are ``dont_touch``, set after the

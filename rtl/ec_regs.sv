@@ -184,8 +184,8 @@ module ec_regs (
     .gated_clk   (read_clk)
   );
 
-  // The revision is forced by the request address alone, after the
-  // statistics choice, as the spare multiplexers at the D pins do
+  // The revision in ID and the read-back of HOLD on FROZEN bit 16 are set
+  // by the request address alone, after the statistics choice
   assign id_select     = request_addr[9] && group == GROUP_CONTROL && index == 3'd0;
   assign frozen_select = request_addr[9] && group == GROUP_CONTROL && index == 3'd7;
 
@@ -278,8 +278,8 @@ module ec_regs (
     end
   end
 
-  // Adaptation hold, FROZEN bit 16. It is a spare flip-flop on the ungated
-  // clock, so its load enable is a multiplexer at the D pin.
+  // Adaptation hold, FROZEN bit 16: an ordinary flip-flop on clk and the
+  // core reset, loaded by a write of FROZEN, and in the scan chains.
   assign hold_write = state == STATE_EXECUTE && request_write && frozen_select;
 
   always_ff @(posedge clk or negedge rst_n) begin

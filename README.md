@@ -19,7 +19,10 @@ run record, with the design inputs of commit 45c58ed. It is not signed off:
 release run r23 (`make signoff` of 45c58ed, `runs/r23_release_run.rst`) gave
 SIGNOFF OPEN on `galah_ec` with only the mutants check open (25 of 30 against
 at least 26, 19 of 20 control), and every own script passed. Release 1.0
-(commit 69525c6, run r10) is the signed-off release: SIGNOFF PASS.
+(commit 69525c6, run r10) is the signed-off release: SIGNOFF PASS. The
+commits after the release commit change documents and RTL comments only
+(the specification's section on the adaptation hold and two comments in
+`ec_regs`), and no logic, so r23's figures stand for them.
 
 Release 1.3 mends the adaptation hold of release 1.2.1: a checkpoint pass in
 flight at a write of `CKPT_INTERVAL` now advances the live slot but adds no
